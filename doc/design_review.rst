@@ -1,0 +1,179 @@
+==========================
+Siracusa-FBC Design Review
+==========================
+
+The plan was reviewed before design work from the requirements and the plan alone, in three
+readings: ordinary operation, then limits, errors and mode changes, then budgets. Each finding
+below was shown with a concrete case, worked step by step or by arithmetic, and the plan was
+corrected for each. The refined design (descriptor queue, FIFO reset handshake, clock budgets,
+directory entry) was then reviewed again in the same way, which gave findings S1 to S6.
+
+Bench runs are named by their ``+test`` argument of ``fbc_tb``.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The drain sent a pattern only once its directory entry existed, so no word of an open
+       pattern could leave. Four dense channels filled the 2,048-word log within 1,023 cycles of
+       one pattern, and with the cap above 2,045 that pattern could never close, so merge and
+       drain deadlocked.
+     - serious
+     - The drain follows the write pointer inside the open pattern and sends a trailer after the
+       pattern's last word. The log fills from empty in about 1,800 cycles, and the dense figure is
+       taken over 512 cycles starting 64 cycles after the first write.
+     - ``fbc_tb +test=review_r1`` (dense pattern over 4,096 words at the maximum cap),
+       ``fbc_tb +test=workload`` (``dense_word_rate`` = 2.0)
+   * - R2
+     - With every partition port registered and two buffer entries at the top, the ready loop took
+       three cycles and a channel delivered at most 0.67 word per core cycle. A channel failing in
+       9 of 16 groups on every vector (0.88 word per vector cycle) overflowed after about 360
+       cycles while the merge was half idle.
+     - serious
+     - Credit link. ``lw_credit`` comes from a top flop, and a 4-entry buffer per channel covers
+       the 4-cycle credit loop.
+     - ``fbc_tb +test=workload`` (single channel at 9 of 16 groups, no overflow flag)
+   * - R3
+     - The ping-pong window store freed a half only after the encoder had read all of its failing
+       vectors. A pattern of 8k+1 vectors with a stuck pin lost its last window although the FIFO
+       and the merge were idle.
+     - serious
+     - A ring of 16 vector slots, each freed as soon as the encoder has read it. A window is
+       dropped only when the slot for one of its failing vectors is still held.
+     - ``fbc_tb +test=review_r3`` (stuck pin, lengths 8k+1 to 8k+7, no overflow flag)
+   * - R4
+     - A dropped window left no mark in the record, so every later fail of that channel and
+       pattern decoded eight vectors early for each dropped window.
+     - minor
+     - Escape code in the record (``8'h01``, ``16'h0000``, 16-bit count) in front of the next kept
+       window, or before the pattern's end.
+     - ``fbc_tb +test=overflow``
+   * - R5
+     - A reset of one ``rst_vecN_n`` or of ``rst_core_n`` emptied a FIFO together with its
+       end-of-pattern markers, and the merge then paired one channel's pattern k+1 with the
+       others' pattern k from then on.
+     - serious
+     - Logging is armed by a register write between patterns. A reset of one domain disarms it,
+       and the merge closes the open pattern with the affected overflow flags and the reset flag.
+       Arming empties all four FIFOs, and each channel starts at its next pattern start.
+     - ``fbc_tb +test=reset_each``, ``fbc_tb +test=reset_all``, ``fbc_tb +test=reset_min``
+   * - R6
+     - A dropped window took its pattern end with it, and during a long stall pattern ends had
+       nowhere to wait. The merge then stayed one pattern off, or waited for ever after the last
+       pattern.
+     - serious
+     - Pattern ends are never dropped. The channel keeps them in order until there is room, and a
+       lost order is flagged in the directory entry. The pending-end count of the plan was later
+       replaced by the descriptor queue (S2).
+     - ``fbc_tb +test=review_r6``, ``fbc_tb +test=review_drain_hold``
+   * - R7
+     - The channel enable was held in two domains. A reset of one of them, or an enable write in
+       mid-run, left the merge waiting for a channel that had stopped, or took a channel's stream
+       in the middle of a record.
+     - serious
+     - One enable, in the merge, applied at a pattern close. Channels always write end markers
+       and the merge discards a disabled channel's data words. Every configuration field lives
+       only in the domain that uses it.
+     - ``fbc_tb +test=registers`` (enables changed mid-run), ``fbc_tb +test=reset_each``
+       (``rst_core_n`` alone with a channel disabled)
+   * - R8
+     - In shift mode every clock gate had its test enable at 1, which the timer treats as passing
+       no edge, so about 2,900 flops per partition got no shift-mode hold repair. Crossing hold
+       false paths in every mode would also have hidden shift-mode hold.
+     - minor
+     - The flow repairs with one SDC that leaves ``scan_en`` and ``test_mode`` free. Crossing
+       exceptions are in ``func`` only.
+     - signoff run (timing, both modes), hold-buffer report (cross-domain column)
+   * - R9
+     - The top's hold-buffer budget (8% of about 1,900 um² of cells) was overspent. Each of 676
+       SRAM inputs needed two or three ``BUFx2`` at the fast corner, because the typical-only model
+       keeps its 50 ps hold time. Each of 164 configuration inputs needed about eight in shift
+       mode, because the top's ``clk_ctl`` mux saw ``scan_clk`` about 155 ps before the
+       partitions' ``clk_vec`` flops. The total came to 10 to 13% of the top's cell area.
+     - serious
+     - SRAM clock pins are driven from their own buffers one level above the bank-register leaves,
+       about 20 ps early. Delay cells are allowed on SRAM input nets only. The scan input of the
+       top's ``clk_ctl`` mux is delayed to match the partitions' ``clk_vec`` arrival.
+     - hold-buffer report, each level under 8%, split into cross-domain, SRAM and scan-chain fixes
+   * - R10
+     - The Gray read pointer moves every 0.8 ns but was bounded at 1.0 ns, so a fast second step
+       could overtake a slow first one and show the write side a free entry that was not free.
+     - minor
+     - Both Gray pointers are bounded at 0.8 ns, the smaller period, with the reason beside the
+       exception.
+     - signoff run (timing, both modes)
+
+Two budgets were noted as tight rather than faulty. The first-word latency reaches 23 of its 24
+vector cycles, and its stage counts are fixed in Siracusa-FBC Specification, section Throughput
+and latency. No testbench run measures it, because ``lw_valid`` is not a top port. The estimated
+``clk_vec`` insertion is about 320 ps against 350 ps, and the signoff run's clock figures check it.
+
+Review of the refined design
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The merge stopped closing patterns only when both directory pages were full. With
+       ``drn_ready`` low, 258 short patterns overfilled the fill page while the drain page was
+       still waiting, and their entries were lost.
+     - serious
+     - A close waits whenever the fill page is full, whatever the drain page holds.
+     - ``fbc_tb +test=review_drain_hold`` (``drn_ready`` low across 300 short patterns)
+   * - S2
+     - Pattern ends waited in a plain count, apart from the stored windows. After an overflow,
+       windows of the next pattern could be encoded before the pending end marker was written, so
+       their fails were logged in the earlier pattern, and overflow flags went with the wrong
+       ends.
+     - serious
+     - Windows and ends share one descriptor queue in order. Each end has its own overflow flag,
+       ends of wholly dropped patterns are kept with the end in front of them, and drop counts are
+       tied to their position and cleared at the pattern end.
+     - ``fbc_tb +test=overflow``, ``fbc_tb +test=review_r6``
+   * - S3
+     - A reset of one vector domain cleared the write pointer with the reset itself. The cleared
+       pointer could reach the read side one core cycle before the reset state did, and the FIFO
+       then delivered stale words.
+     - serious
+     - Pointers are cleared only inside the two-sided hold handshake, never by a reset directly.
+       The minimum reset length covers the whole handshake.
+     - ``fbc_tb +test=reset_min`` and ``fbc_tb +test=reset_each`` with the reset edges swept
+       across the synchronizer timing, ``fbc_tb +test=random``
+   * - S4
+     - The shift sign-off constraints set ``scan_en`` to 1, so the capture cycle of scan test was
+       never timed.
+     - minor
+     - The shift sign-off constraints fix only ``test_mode`` = 1 and leave ``scan_en`` free.
+     - signoff run (timing, both modes)
+   * - S5
+     - The 600 ps ``clk_core`` insertion budget could not meet the drain output. With 0.36 ns of
+       output delay, a 0.8 ns period and 24 ps of uncertainty, data must reach the pin within
+       416 ps of the clock edge at the die pin, which 600 ps of insertion alone exceeds.
+     - serious
+     - The ``clk_core`` budget is derived from the drain port. About 300 ps at the drain output
+       registers, and with the 100 ps skew target at most about 400 ps at the latest sink,
+       partitions included.
+     - signoff run (timing, both modes), with its clock latency and skew figures
+   * - S6
+     - The 12-bit word count of a directory entry wrapped to 0 for a pattern at the maximum cap
+       with a cap tag (4,096 words), and the drain then placed that pattern's trailer wrongly.
+     - serious
+     - The word count takes 13 bits, using one of the reserved bits. The cap register stays at
+       12 bits, and the count includes the cap tag.
+     - ``fbc_tb +test=cap``, ``fbc_tb +test=review_r1``

@@ -1,0 +1,932 @@
+==========================
+Siracusa-FBC Specification
+==========================
+
+Siracusa-FBC compresses the scan fail vectors of four tester channels into one log, ordered by
+pattern, and drains that log to the scan card's memory controller. It is built in ASAP7 on two
+levels. The channel partition ``fbc_channel`` is hardened once and placed four times
+(``u_channel0`` to ``u_channel3``). The top ``fbc_top`` holds the merge, the log memory, the
+pattern directory, the drain and the register block.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters at
+     - Domain
+   * - ``clk_vec0`` to ``clk_vec3`` (``clk_vec`` in the partition)
+     - 1.000 ns
+     - south pin under each partition
+     - capture, window store, encoder, packer, counters, FIFO write side, channel registers
+   * - ``clk_core``
+     - 0.800 ns
+     - northeast corner
+     - FIFO read side, channel buffers, merge, log write, SRAMs, directory, drain
+   * - ``clk_ctl``
+     - 10.0 ns
+     - northeast corner
+     - register port and the configuration masters
+   * - ``scan_clk``
+     - 4.0 ns
+     - northeast corner
+     - every flop, in shift mode only
+
+The clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30 ps,
+24 ps, 300 ps and 120 ps) and hold uncertainty is 10 ps, in both modes. Derates are 5% early and
+late on cells and nets, and 10% on the SRAMs, which have a typical view only.
+
+Data flow
+=========
+
+Channel
+-------
+
+A channel takes one 64-bit fail vector per ``clk_vec`` cycle. ``fbc_ch_capture`` registers
+``fv_*`` at the port and forms the masked vector ``fail & ~mask`` in a second stage. Everything
+downstream, the pin counters included, sees only the masked vector. Which vectors belong to a
+pattern is specified in Siracusa-FBC Interface, section Vector ports.
+
+``fbc_ch_window`` cuts each pattern into windows of up to eight consecutive valid vectors. A
+window closes after its eighth vector or at the last vector of the pattern. For every vector the
+unit forms a 16-bit group mask (bit g is the OR of pins 4g to 4g+3) and a failing bit, which is
+set when the masked vector is not zero. Failing vectors are written into a ring of 16 slots of 64
+bits. The write position advances once per valid vector of the pattern, and a slot written by a
+failing vector stays held until the encoder has read it. Closed windows and pattern ends enter a
+16-entry descriptor queue in order.
+
+``fbc_ch_encoder`` has three stages. It pops descriptors and reads one failing vector per cycle,
+frees its slot, and emits a fragment with the group mask and the failing 4-bit groups, with the
+window's vector mask in front of the first one. ``fbc_ch_packer`` appends fragments to a residue
+and writes 60-bit payloads into the FIFO, one per cycle at most.
+
+``fbc_ch_counters`` holds 64 saturating 12-bit counters. A counter is incremented for each valid
+vector of an open pattern in which its masked pin fails, in dropped windows too. The counters are
+clock-gated per group of four pins and cleared by ``rst_vec_n`` and by ``CLEAR_COUNTERS``.
+
+``fbc_ch_fifo`` holds ``FIFO_DEPTH`` words of 68 bits (kind 2, payload 60, fail count 6), each
+entry behind its own clock gate. Its pointers cross in Gray code through ``fbc_sync``. The read
+side runs on ``clk_core`` and sends one word per cycle at most on ``lw_*`` while it holds
+credits. ``FIFO_DEPTH`` is 16 by default, 8 and 32 are allowed, and it is never overridden at
+instantiation.
+
+Top
+---
+
+Each channel's words enter a 4-entry channel buffer (``fbc_chbuf``) beside the merge, directly
+from ``lw_*``. A top flop pulses ``lw_credit`` once for every word popped. Nothing combinational
+crosses the partition boundary.
+
+``fbc_merge`` grants up to two words per cycle, at most one per channel, round robin. A channel
+is eligible when its buffer holds a word and it has not yet ended the current pattern, and after
+each cycle the priority pointer moves to the channel after the last one granted. Grant, buffer
+pop and write-pointer update close in one cycle.
+
+``fbc_logwrite`` writes the granted words at addresses ``a`` and ``a+1`` of an 11-bit circular
+pointer. The bank is ``address[2:0]`` and the row ``address[10:3]``, so the two writes of a cycle
+always reach different banks. One register stage at the banks holds address, data, write enable
+and chip enable for each bank. ``fbc_logmem`` is eight ``fbc_sram_256x64`` (``fakeram_256x64``),
+2,048 words, with read data one cycle after the access.
+
+``fbc_directory`` is two ``fbc_sram_256x32`` (``fakeram7_256x32``) used as fill page and drain
+page. The merge writes one entry into the fill page when a pattern closes. The pages swap when the
+drain page has no unconsumed entry and the fill page holds at least one.
+
+``fbc_drain`` reads the log in address order, one read per cycle at most, and sends every written
+word unchanged on ``drn_data``. It follows the write pointer inside the open pattern, so a
+pattern's words leave while the pattern is still being written, but it reads only words whose
+write has completed. It never sends past the last word of the oldest closed pattern whose trailer
+is still owed, and after that word it sends the trailer. A pattern with a word count of 0 gets
+its trailer directly. A read that meets a write on its bank loses and retries. Words are freed for
+the merge as they are read. ``drn_data`` and ``drn_valid`` come straight from flops through a
+2-entry output skid buffer.
+
+Each configuration field lives only in the domain that uses it, with no shadow copy. The pin mask
+is in the channel (``clk_vec``), and the cap, the enables and the arm state are in the merge
+(``clk_core``). ``fbc_regs`` (``clk_ctl``) reaches them through 4-phase request/acknowledge
+handshakes, one master per channel and one into ``clk_core``. The register map is in
+Siracusa-FBC Interface, section Registers.
+
+Formats
+=======
+
+Window record
+-------------
+
+A channel writes one bit stream per pattern, packed LSB first. Every window, empty ones
+included, contributes one record:
+
+- ``vmask[7:0]``, in which bit i is set when the i-th vector of the window failed,
+- then for each failing vector, in ascending i, its ``gmask[15:0]`` followed by the 4-bit value
+  of each group g set in the group mask, in ascending g (pin 4g+k at bit k of the value).
+
+Every field is a multiple of 4 bits, so a group never straddles two payloads. A fragment is what
+the encoder emits in one cycle: the vector mask (with the window's first failing vector, or alone
+for a window without one), a group mask and its groups. The largest is 8 + 16 + 64 = 88 bits.
+
+A failing vector never has a zero group mask, so ``vmask = 8'h01`` followed by
+``gmask = 16'h0000`` cannot occur in a record. We use it as an escape. The 40 bits
+``8'h01, 16'h0000, count[15:0]`` mean that ``count`` windows of this pattern were dropped directly
+in front of the next record. Drops at the end of a pattern are written as an escape just before
+the pattern's end, with no record after it. The count saturates at ``16'hFFFF``, and past that
+point the decoder loses the vector positions of later windows in the pattern.
+
+Packing and flush
+-----------------
+
+The packer keeps a residue of r bits, a multiple of 4 and below 60 before it accepts a fragment. A
+fragment of f bits is appended at bit r. When r + f reaches 60 the packer writes the low 60 bits
+as a data word (kind 0) and keeps the rest. It accepts a fragment only when r is below 60 after
+the previous write and the FIFO has room.
+
+A partial word is flushed as kind 1: the residue bits, a single 1 at bit r, then zeros. The
+decoder recovers the stream bits by dropping the highest set bit and everything above it. The
+packer flushes when r > 0 and either no fragment has been accepted for 3 consecutive cycles or the
+pattern ends. At a pattern end the flush comes before the end marker.
+
+Words on the link
+-----------------
+
+A word in the FIFO and on ``lw_word`` is ``{kind[1:0], payload[59:0]}``, and ``lw_fails`` gives
+the number of set bits in the 4-bit group values that lie in the payload.
+
+.. list-table:: Link words
+   :header-rows: 1
+
+   * - Kind
+     - Payload
+     - Meaning
+     - ``lw_fails``
+   * - 0
+     - 60 stream bits
+     - data
+     - fails in the payload
+   * - 1
+     - stream bits, a single 1, zeros
+     - flushed data
+     - fails in the stream bits
+   * - 3, bit 59 = 0
+     - bit 0 overflow flag, bit 1 order lost, other bits 0
+     - end of pattern
+     - 0
+   * - 3, bit 59 = 1
+     - all other bits 0
+     - restart marker
+     - 0
+
+Kind 2 never appears on the link. After a pattern's flush the packer writes one end marker, with
+bit 0 the pattern's overflow flag and bit 1 the channel's ``order_lost`` status at that time. It
+then writes one further end marker, with bit 0 set, for each wholly dropped pattern recorded in the
+same queue entry (section Drops and pattern ends).
+
+The FIFO's vector side writes a restart marker as its first word every time the FIFO reset
+handshake completes, which happens after ``rst_vec_n``, after a ``RESTART`` and after a reset of
+the read side. The merge consumes end and restart markers and never writes them into the log.
+
+Log words
+---------
+
+.. list-table:: Words in the log and on the drain
+   :header-rows: 1
+
+   * - Word
+     - [63:62]
+     - [61:60]
+     - [59:0]
+   * - data
+     - channel number
+     - kind (0 or 1)
+     - payload as received
+   * - cap tag
+     - 0
+     - 2
+     - [51:48] channels that lost words, [47:32] suppressed word count (saturating),
+       [31:0] suppressed fail sum (saturating), other bits 0
+   * - trailer (drain only)
+     - 0
+     - 3
+     - [59:32] pattern number since arming (28 bits, wrapping), [31:0] directory entry
+
+.. list-table:: Directory entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - start address of the pattern's first word
+   * - [23:11]
+     - word count, the cap tag included
+   * - [27:24]
+     - overflow flag of channel i at bit 24+i
+   * - [28]
+     - capped (a cap tag was written)
+   * - [29]
+     - reset flag (closed by a disarm or a restart marker)
+   * - [30]
+     - order lost
+   * - [31]
+     - reserved, 0
+
+The word count reaches at most ``CAP`` + 1 = 4,096 (the cap tag after 4,095 data words), so it
+needs 13 bits. It takes the one reserved bit that the 12-bit count had left free. The pattern
+number counts patterns since arming, from 0 for the first.
+
+Drops and pattern ends
+======================
+
+Vectors are never back-pressured. When the word path stalls, the channel drops whole windows. A
+window is dropped when one of its failing vectors finds its ring slot still held, or when the
+descriptor queue has no room for it. A window is queued only when at least two entries are free,
+so one entry always remains for a pattern end. A dropped window still counts its fails in the pin
+counters. A drop sets the pattern's overflow flag and the channel's ``overflow_seen`` status, and
+adds one to the channel's dropped-window count.
+
+The descriptor queue holds two kinds of entry:
+
+- WINDOW: ``vmask``, first slot, ``drops_before[15:0]``,
+- END: overflow flag, ``drops_before[15:0]`` (drops at the end of the pattern),
+  ``dropped_patterns[7:0]``.
+
+A drop count belongs to the position where the drops happened. It travels in the next queued
+entry of the same pattern and is cleared there, or at the pattern's end. The encoder writes an
+escape for a non-zero ``drops_before`` ahead of the entry's own fragments or end request.
+
+Pattern ends are never dropped. Because a window needs two free entries, the queue can only fill
+with an END entry at its tail. An end that finds the queue full is folded into that entry as
+``dropped_patterns`` + 1, and no window of the folded pattern can be in the queue. Its end marker
+later carries overflow = 1. If ``dropped_patterns`` would pass 255 it stays at 255 and the sticky
+``order_lost`` status bit is set. The merge can then no longer pair this channel's patterns with
+the others, and every later end marker of the channel carries order lost until ``RESTART`` or
+``rst_vec_n``.
+
+Merge, cap and close
+====================
+
+A granted data word (kind 0 or 1) from an enabled channel is written while the pattern's count of
+written data words is below ``CAP``. Past it the word is suppressed. Its ``lw_fails`` is added to
+the suppressed fail sum, the suppressed word count grows by one, and its channel is marked in the
+lost mask. A data word from a disabled channel is discarded. A granted end marker (kind 3,
+bit 59 = 0) sets ``ended[i]``, ORs its bit 0 into ``overflow[i]`` and its bit 1 into the pattern's
+order-lost flag, and uses a grant slot. End markers of disabled channels are used in the same way.
+
+When ``ended`` = 4'hF the pattern closes. The merge writes one cap tag if any word was suppressed,
+then the directory entry, increments the pattern number and applies the cap and the enables
+written since the last close. While the merge is not armed, cap and enable writes apply at once. The close waits while any of these holds:
+
+- the fill page holds 256 entries, whatever the drain page holds,
+- the log memory has fewer than 3 free words,
+- the pages swap in that cycle (the close waits one cycle).
+
+The merge also stops granting while the log memory has fewer than 3 free words. The drain frees
+words inside the open pattern, so this stall ends while ``drn_ready`` is given. While the close
+waits, every channel has ended and none is eligible, so the channel FIFOs fill and the channels
+drop windows and fold ends as described above.
+
+Arming
+======
+
+Logging is armed by a register write made between patterns. The merge has three states.
+
+.. list-table:: Arm states
+   :header-rows: 1
+
+   * - State
+     - Entered by
+     - Words from the channel buffers
+   * - DISARMED
+     - ``rst_core_n``, a disarm, a restart marker while ARMED
+     - popped and discarded
+   * - ARMING
+     - an arm request (pattern number and ``synced`` cleared)
+     - Before the sync request every word is popped and discarded. After it, an unsynced channel's
+       words are popped and discarded and its restart marker sets ``synced[i]``, while a synced
+       channel's words wait.
+   * - ARMED
+     - ``synced`` = 4'hF
+     - merged
+
+An arm (``CONTROL`` write with bit 0 = 1) runs in ``fbc_regs`` in four steps:
+
+1. A core request puts the merge into ARMING, and its acknowledge is awaited.
+2. ``RESTART`` is written to all four channels at once, and all four acknowledges are awaited.
+3. The four channel ``STATUS`` registers are read until every channel reports its FIFO running
+   (bit 2).
+4. A second core request opens the sync, and ``reg_ack`` is given after its acknowledge.
+
+Each ``RESTART`` empties its channel's FIFO through the reset handshake and clears the window,
+encoder, packer and pending state. The channel then waits for its next ``fv_pstart``, and the
+restart marker written after the handshake is the first word that the merge keeps from it.
+
+A restart marker from an earlier reset or ``RESTART`` can still be in flight when ARMING starts.
+So that it cannot sync its channel, the merge discards every word until step 4 and counts a
+channel as synced only while the last word it popped from that channel was a restart marker. Any
+later word clears the channel's ``synced`` bit again. By step 4 the marker of this arm's
+``RESTART`` has been written, because step 3 saw the FIFO running. After step 4 a further restart
+marker from a synced channel is popped as well, so two markers in a row count as one.
+
+A restart marker from channel i while ARMED means that the channel was reset or restarted. The
+merge closes the open pattern at once, if the pattern has consumed any word or end marker, with
+``overflow[i]`` and the reset flag set, and goes to DISARMED. A marker that arrives while the
+channel has already ended the open pattern waits in its buffer and closes the next pattern
+instead, which is the one whose words the channel lost. A disarm (``CONTROL`` write with bit 0 =
+0) makes the same close with only the reset flag and goes to DISARMED. A disarm in ARMING goes to
+DISARMED directly. An arm written while ARMED first closes the open pattern as a disarm does, and
+an arm written in ARMING starts the sequence again.
+
+The tester must send no ``fv_pstart`` on any channel from the ``CONTROL`` write until
+``reg_ack``. Otherwise a channel whose ``RESTART`` lands before that pattern start logs the pattern
+while another starts with the next one. If the first channel's words reach the merge before step 4
+it never syncs and ``CONTROL`` keeps reading arming. If they arrive later the merge pairs the two
+channels one pattern apart, which the hardware cannot detect. A pattern that is open on every
+channel during the arm is cut on every channel and not logged.
+
+Throughput and latency
+======================
+
+Latency
+-------
+
+A window's first log word must leave its channel within 24 vector cycles of the capture of the
+window's first vector, with the merge idle and no contention. We count ``clk_vec`` cycles from the
+edge that loads the first vector into the port register, for a full window of eight vectors.
+
+.. list-table:: First-word latency
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - first vector in the ``fv_*`` port register
+   * - 1
+     - masked vector registered
+   * - 2
+     - first vector in its ring slot, group mask and failing bit formed
+   * - 7, 8
+     - eighth vector in the port register, then masked
+   * - 9
+     - eighth vector in the ring, window closed, descriptor queued
+   * - 10 to 12
+     - encoder pops the descriptor and reads the slot, compacts the groups, and registers the
+       first fragment at 12
+   * - 13
+     - fragment in the packer residue, with a word written at once if r + f reaches 60
+   * - 14 to 16
+     - no further fragment in the worst case
+   * - 17
+     - flush word written
+   * - 18, 19
+     - FIFO entry written and Gray write pointer registered by 19
+   * - 19 to 23
+     - read side, 5 ``clk_core`` cycles (4.0 ns), ``lw_valid`` by 23
+
+The five ``clk_core`` cycles are the crossing's path delay, bounded at 0.8 ns, the wait for the
+next ``clk_core`` edge, one cycle for a late capture by the first synchronizer stage, the second
+stage, and the output register, into which the entry is read when the pointers differ and a
+credit is held. The worst case is 23 vector cycles against the limit of 24. A window that follows
+drops sends its escape one cycle ahead of its first fragment, but drops only follow a stall, which
+the requirement excludes. The RTL keeps these stage counts.
+
+Channel and merge rates
+-----------------------
+
+A packer writes at most one word per ``clk_vec`` cycle, 1.0 word per ns. Four channels therefore
+offer up to 4.0 words per ns, which is 3.2 words per ``clk_core`` cycle. The merge writes 2 words
+per cycle, 2.5 words per ns, which equals 2.5 densely failing channels. With four dense channels
+the merge runs saturated at 2 words per cycle, and the channels drop windows and flag overflow.
+
+A channel keeps up with one vector per cycle while its records stay under 60 bits per vector on
+average. A vector with g failing groups costs 16 + 4g bits, plus one eighth of the 8-bit vector
+mask, so up to 10 failing groups on every vector are sustained (16 + 40 + 1 = 57 bits). Nine groups
+on every vector give 53 bits, or 0.88 word per vector.
+
+The credit link must let one channel deliver a word every ``clk_core`` cycle. A word popped at
+cycle t returns as a new word in the channel buffer at t + 4: the ``lw_credit`` flop at t + 1, the
+partition's input register at t + 2, the read side's output register at t + 3 and the buffer entry
+at t + 4. Four buffer entries therefore cover the loop.
+
+Drain and fill time
+-------------------
+
+The drain reads one word per cycle unless its bank is one of the two being written. The writes
+advance two banks per cycle and the drain one, so the bank distance between them falls by one after
+each read and by two after each lost read. It settles into a 7-cycle loop with 6 reads, and the
+drain takes 6 words in 7 cycles while the merge writes 2 per cycle. From empty, the log memory then
+fills at 2 − 6/7 = 8/7 words per cycle and reaches the 3-word margin after
+2,045 / (8/7) ≈ 1,790 cycles, about 1,800. At the end of the dense measurement window (576 cycles
+after the first write) it holds about 658 words, so the merge never stalls inside the window.
+
+Burst and FIFO depth
+--------------------
+
+With the merge stalled, a channel holds ``FIFO_DEPTH`` words in its FIFO, 4 in its channel buffer
+and 1 in its output register, and after that the ring's 16 slots. A channel at one word per vector
+therefore rides out a complete merge stall of about ``FIFO_DEPTH`` + 21 vector cycles before its
+first drop, which is about 29, 37 and 53 cycles for depths 8, 16 and 32.
+
+Measured figures
+----------------
+
+.. list-table:: Throughput figures
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``sparse_vector_rate``
+     - vectors logged per vector cycle on the slowest channel, sustained sparse workload on four
+       channels, no drops
+     - 1.0
+   * - ``dense_word_rate``
+     - log words written per ``clk_core`` cycle over about 512 cycles starting 64 cycles after the
+       first write of a dense pattern on four channels, the log memory empty at the pattern's
+       start, cap at 4,095, ``drn_ready`` held high
+     - 2.0
+
+The testbench takes ``dense_word_rate`` at the ports. It writes ``SNAPSHOT`` near cycle 64 and
+again about 512 cycles later, reads ``PERF_WORDS`` and ``PERF_CYCLES`` after each, and divides the
+difference in words by the difference in cycles.
+
+Crossings
+=========
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+     - Bound
+   * - FIFO write pointer (``clk_vec``)
+     - ``clk_core``
+     - Gray code, ``fbc_sync``
+     - 0.8 ns
+   * - FIFO read pointer (``clk_core``)
+     - ``clk_vec``
+     - Gray code, ``fbc_sync``
+     - 0.8 ns
+   * - FIFO entries
+     - ``clk_core``
+     - qualified by the synchronized write pointer
+     - 0.8 ns
+   * - ``hold_vec``, ``hold_core``
+     - the other FIFO side
+     - ``fbc_sync``
+     - 0.8 ns
+   * - ``cfg_req`` (``clk_ctl``)
+     - ``clk_vec``
+     - ``fbc_sync`` in the partition, address and data qualified
+     - 1.0 ns
+   * - ``cfg_ack`` (``clk_vec``)
+     - ``clk_ctl``
+     - ``fbc_sync`` at the top, read data qualified
+     - 1.0 ns
+   * - core request and acknowledge
+     - ``clk_ctl``, ``clk_core``
+     - ``fbc_sync`` both ways, data qualified
+     - 0.8 ns
+   * - raw resets
+     - each domain
+     - ``fbc_reset_sync``
+     - one period of the domain
+
+Each bound is the smaller of the two periods, because a pointer or request can change once per
+source cycle. In ``func`` each crossing carries ``set_max_delay -ignore_clock_latency`` with a
+hold false path. In ``shift`` the exceptions are absent and every crossing is a timed path of
+``scan_clk``. There are no clock groups and no blanket false paths. ``fbc_sync`` flops have no
+reset and are kept out of the scan chains.
+
+Resets
+======
+
+Each reset is asynchronous and active low. Each domain has an ``fbc_reset_sync`` (asynchronous
+assertion, release after two flops), and every other flop has a synchronous reset from it, so that
+every flop has a scan equivalent. In ``test_mode`` the synchronizer outputs are held inactive.
+
+Effect of each reset alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect elsewhere
+   * - ``rst_vecN_n``
+     - the capture, window store, descriptor queue, encoder, packer, pin counters, mask and
+       status of channel N, and its FIFO write side, which empties the FIFO through the reset
+       handshake
+     - The channel's restart marker reaches the merge after the handshake. If logging is armed the
+       merge closes the open pattern with ``overflow[N]`` and the reset flag and disarms. The
+       other channels, the log and the drain go on, so closed patterns drain normally.
+   * - ``rst_core_n``
+     - the channel buffers, the merge with ``CAP``, ``ENABLE`` and the arm state, the write
+       pointer, both directory pages, the drain and its skid buffer, the performance counters,
+       and in each partition the FIFO read side and its credit counter
+     - All four FIFOs are emptied through the handshake, and their restart markers are discarded.
+       Each vector side holds its packer during the handshake, so windows closing meanwhile may be
+       dropped and set ``overflow_seen``. Logging is disarmed. The log contents are not cleared,
+       but they are never read again.
+   * - ``rst_ctl_n``
+     - ``fbc_regs`` with the host port, the channel masters and the core master
+     - Logging stays armed and every register in ``clk_core`` and in the channels keeps its value.
+       The request fields of the masters (write, address, data) have no reset, so a handshake cut
+       short by the reset is performed once as issued or not at all. An arm cut short can leave the
+       merge in ARMING, discarding words, until software arms again.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome of a register
+access that meets a reset is in Siracusa-FBC Interface, section Concurrent requests.
+
+FIFO reset handshake
+--------------------
+
+Each FIFO side X (vector or core) has a register ``hold_X``, which it sends to the other side
+through ``fbc_sync``:
+
+- ``hold_X`` is 1 while X's reset is asserted (on the vector side also while a ``RESTART`` is
+  pending), and it is set on a rising edge of the synchronized peer hold,
+- while ``hold_X`` is 1, side X neither writes nor reads,
+- X clears its own pointer, binary and Gray, only while ``hold_X`` and the synchronized peer hold
+  are both 1,
+- X drops ``hold_X`` when its reset is released, its own pointer is 0 and the synchronized peer
+  pointer is 0,
+- X transfers again only when ``hold_X`` = 0 and the synchronized peer hold = 0.
+
+The reset of a domain never clears a FIFO pointer directly. A one-sided reset that cleared the
+write pointer could otherwise show the read side an empty FIFO a cycle before its hold arrived, and
+with other timing the read side could deliver stale entries. FIFO storage has no reset. The credit
+counter is reset to 4 by ``rst_core_n`` only, and the handshake keeps the read side from sending
+during its first cycles after a reset.
+
+Minimum reset lengths
+---------------------
+
+A reset must stay asserted until every handshake that it starts has cleared both sides. We count
+each synchronizer as three cycles of its clock (the phase and two stages), and then count every
+step at the slower clock involved.
+
+.. list-table:: FIFO handshake after ``rst_vecN_n``
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+     - ns
+   * - synchronizer asserts, ``hold_vec`` set
+     - ``clk_vec``
+     - 1
+     - 1.0
+   * - ``hold_vec`` through the read side's ``fbc_sync``
+     - ``clk_core``
+     - 3
+     - 2.4
+   * - ``hold_core`` set, read pointer cleared
+     - ``clk_core``
+     - 2
+     - 1.6
+   * - ``hold_core`` through the write side's ``fbc_sync``
+     - ``clk_vec``
+     - 3
+     - 3.0
+   * - write pointer cleared
+     - ``clk_vec``
+     - 1
+     - 1.0
+   * - cleared read pointer through the write side's ``fbc_sync``
+     - ``clk_vec``
+     - 3
+     - 3.0
+   * - total
+     -
+     - 13
+     - 12.0
+
+After ``rst_core_n`` the same steps run mirrored (0.8 + 3.0 + 2.0 + 2.4 + 0.8 + 2.4 = 11.4 ns).
+Counted at the slower clock, ``clk_vec``, either handshake takes 13 cycles, 13 ns. The pipelines
+in both domains clear at the first edge, because their synchronous reset lasts as long as the
+synchronizer output.
+
+For ``rst_ctl_n`` the handshake to clear is the configuration request in progress. The master's
+request flop clears at the first ``clk_ctl`` edge (10 ns). The slave sees the request fall after
+three cycles of ``clk_vec``, the slower slave clock (3 ns), and drops its acknowledge (1 ns). The
+fall then needs three ``clk_ctl`` cycles through the master's ``fbc_sync`` (30 ns). That makes
+44 ns, of which the release of the reset synchronizer covers at least one ``clk_ctl`` cycle, so the
+reset itself must last 34 ns. A shorter reset lets the master read a stale low acknowledge and
+start a new request while the slave still holds the old one.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Needed
+     - Minimum
+   * - ``rst_vec0_n`` to ``rst_vec3_n``
+     - 13 ns
+     - 16 ns (16 ``clk_vec`` cycles)
+   * - ``rst_core_n``
+     - 13 ns
+     - 16 ns (20 ``clk_core`` cycles)
+   * - ``rst_ctl_n``
+     - 34 ns
+     - 40 ns (4 ``clk_ctl`` cycles)
+
+The minimum lengths hold for each reset alone and for any combination.
+
+First cycles after a reset
+--------------------------
+
+The reset synchronizer releases its domain at the second clock edge after the reset pin rises, or
+at the third when the first edge falls inside the recovery window. The first edge at which the
+domain acts is the one after that.
+
+- After ``rst_vecN_n``, a vector at the first or second ``clk_vec`` edge is ignored, a vector at
+  the third may be taken or ignored, and from the fourth edge on vectors are taken. The FIFO runs
+  again a few cycles after the release, which the ring absorbs, so the first pattern after the
+  reset is logged without drops.
+- After ``rst_core_n``, the merge and the drain act from the third or fourth ``clk_core`` edge.
+  The channels' restart markers follow within a few cycles and are discarded.
+- After ``rst_ctl_n``, a request held from the first ``clk_ctl`` cycle is taken once the
+  synchronizer has released and the masters have seen their acknowledges low.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The outline follows from the utilization targets. A partition's core is its cell area over 0.52.
+The top's own area, which is the die core less the four partition footprints, is the top's cell and
+SRAM area over 0.54. The die is about 2:1. The figures below rest on the present estimates (about
+2,900 um² of cells per partition and 1,900 um² at the top) and the kit's SRAM outlines, and will be
+replaced by the first synthesis figures.
+
+.. list-table:: Floorplan derivation (estimates)
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Result
+   * - SRAM area
+     - 8 × 16.72 × 42 + 2 × 8.36 × 42
+     - 6,320 um²
+   * - partition core
+     - 2,900 / 0.52
+     - 5,577 um²
+   * - top's own area
+     - (1,900 + 6,320) / 0.54
+     - 15,222 um²
+   * - die core
+     - 4 × 5,577 + 15,222, at 2:1
+     - 37,530 um², 274 × 137 um
+   * - partition height
+     - 137 − 44 (north band) − 4 (south strip)
+     - 89 um
+   * - partition width
+     - 5,577 / 89
+     - 63 um
+   * - partition row
+     - 4 × 63 + 3 × 6
+     - 270 um, 2 um spare at each end
+   * - check
+     - (1,900 + 6,320) / (274 × 137 − 4 × 63 × 89)
+     - 54.4% top, 51.7% partition
+
+The north band is 44 um high, the 42 um macro height plus 2 um of top rows between the macros and
+the partitions. The channels between partitions are 6 um, well inside the limit of 12 um, which
+leaves room to widen them if the partitions grow. If synthesis moves the areas, we keep the band,
+the strip and the channels and solve again for the partition size and the die.
+
+Placement
+---------
+
+- The partitions sit in a row along the south edge, channel 0 at the west, above a 4 um strip of
+  top rows that holds the port buffers and the scan chain ends.
+- The SRAMs stand in one row flush with the north core edge. The kit's macros have their pins on
+  one long edge, so we place them in back-to-back pairs (R0 to the west, MY to the east) with
+  every pin edge facing a 6 um channel. From the west edge the order is ``dir0`` (MY, its back to
+  the edge), a channel, banks 0 and 1, a channel, banks 2 and 3, and a channel. East of the centre
+  the order is mirrored, with banks 4 to 7 and ``dir1`` (R0). Each channel serves the pin edges
+  that face it, and each half is 93.2 um wide.
+- The 6 um SRAM channels hold the bank input registers and the SRAM hold buffers.
+- The merge, channel buffers, write pipeline and drain fill the 75.5 um between the two halves,
+  above the boundary between channels 1 and 2. The drain output registers sit at the north edge of
+  that region, under the ``drn_*`` pins.
+- The register block and the top clock muxes sit in a 12 um strip at the east end of the band,
+  beside the register port and the clock entry.
+
+Pins
+----
+
+- Top: ``fvN_*``, ``clk_vecN``, ``rst_vecN_n`` and chains 4N to 4N+3 on the south edge under
+  partition N, in bit order. ``drn_*`` on the north edge at the centre. ``reg_*`` on the upper
+  part of the east edge, with ``test_mode``, ``scan_en`` and chains 16 to 19 below them.
+  ``clk_core``, ``clk_ctl``, ``scan_clk``, ``rst_core_n`` and ``rst_ctl_n`` at the northeast corner.
+- Partition: ``fv_*``, ``clk_vec``, ``rst_vec_n`` and the chain ends on the south edge, in bit
+  order and under the matching top pins. ``lw_*``, ``cfg_*``, ``clk_core``, ``rst_core_n``,
+  ``scan_clk``, ``test_mode`` and ``scan_en`` on the north edge, on the half nearer the die centre.
+
+Partitions route on M1 to M5 and the top on M1 to M7. The top routes over the partitions and the
+SRAMs (whose obstructions stop at M4) on M6 and M7. M8 and M9 carry power only.
+
+Power grid
+==========
+
+The partition grid has M1 and M2 rails, with M3 and M5 straps. Its M5 straps are its power pins.
+The top has rails and M5 straps in its own rows, M6 and M7 straps over the whole die that land on
+the partitions' M5 pins and on the SRAMs' M4 supply stripes, and wide M8 and M9 straps. VDD and
+VSS bumps on M9 on a 40 um grid (7 columns by 3 rows over the die, the two nets alternating) are
+the sources for the drop analysis.
+
+The static drop of the two levels adds up, so we share the 3% out by level. The top carries the
+SRAM current and the current of all four partitions from the bumps down to their pins, while a
+partition's current reaches its cells from M5 straps a few microns away. The top therefore gets two
+thirds.
+
+.. list-table:: Static IR drop budget
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+   * - partition
+     - 1.0%
+     - 6.3 mV
+   * - top
+     - 2.0%
+     - 12.6 mV
+   * - total
+     - 3.0%
+     - 18.9 mV
+
+Each ``fakeram_256x64`` counts as 3 mW (4.8 mA at 0.63 V) and each ``fakeram7_256x32`` as 1.5 mW
+(2.4 mA), 27 mW (43 mA) for the band. The band is served by the northern bump row, and its
+M8 and M9 straps run along the row of macros.
+
+Clock trees
+===========
+
+clk_core
+--------
+
+The drain port sets the ``clk_core`` budget. The memory controller's 0.36 ns is given against
+``clk_core`` as it reaches our pin, so we time ``drn_data`` against the edge at the die pin.
+With 0.36 ns of output delay, a 0.8 ns period and 24 ps of setup uncertainty, data must reach the
+pin within 800 − 360 − 24 = 416 ps of that edge. From the output register on, the path takes about
+75 ps of clock to output and 35 ps in the port buffer at the slow corner (library tables, 20 ps
+input slew, 6 fF at the pin), 116 ps after the 5% derate. That leaves 300 ps of insertion delay at
+the drain output registers.
+
+The skew target of 100 ps across the hierarchy then places every other sink no later than 400 ps,
+well inside the 600 ps target. We build for a window of 300 to 380 ps at every sink, partition
+sinks included, with the drain output registers at its early end. That keeps 20 ps of the skew
+target in reserve.
+
+- The tree is a placed trunk from the northeast entry along the band to the die centre, with one
+  branch to each partition's ``clk_core`` pin and local trees for the top's sinks.
+- The top delivers ``clk_core`` to every partition pin at 250 to 300 ps. The partition's own
+  ``clk_core`` tree (clock mux, FIFO read side, output register, about 100 sinks near its north
+  edge) adds 50 to 80 ps with less than 30 ps of skew.
+- The top balances its own sinks to the partitions' arrival.
+- Each SRAM clock pin is driven from its own buffer, tapped one level above the bank-register
+  leaves, so the macro sees the edge about 20 ps early. This buys SRAM input hold at the fast
+  corner, where the typical-only model keeps its 50 ps hold time, and read-path setup. The input
+  setup paths have over 500 ps to spare. Delay cells are allowed on SRAM input nets only.
+- The registers of one port interface stay within 30 ps of their mean arrival.
+
+clk_vec
+-------
+
+Each ``clk_vecN`` goes from its south pin through the 4 um strip straight into its partition. The
+limit is 350 ps of insertion and 80 ps of skew. The top's share is the strip wire, at most 10 ps,
+so the partition gets 340 ps from its pin and all of the 80 ps skew. The estimated tree reaches
+about 320 ps.
+
+clk_ctl and scan_clk
+--------------------
+
+``clk_ctl`` has no insertion target. Its tree serves only ``fbc_regs``. ``scan_clk`` follows the
+``clk_core`` trunk to the top's muxes and to each partition's ``scan_clk`` pin, where it feeds
+both partition muxes. The scan input of the top's ``clk_ctl`` mux is delayed so that the
+configuration masters see ``scan_clk`` near its arrival at the partitions' ``clk_vec`` flops, which
+keeps the shift-mode hold repair on the configuration paths small. The remaining shift-mode hold
+between top and partition flops is repaired on the flat design and reported apart.
+
+Port budgets
+============
+
+The top's budgets are the requirements' (Siracusa-FBC requirements, section Interfaces). A
+partition's budgets follow from them, and all of them are listed in Siracusa-FBC Interface,
+sections Top ports and Partition ports. In the constraints every budget counts from the mean clock
+arrival at the port registers, as the sign-off timing does. The drain output is held in addition
+against the die pin through the ``clk_core`` budget (section Clock trees). Minimum input and output
+delays are 0 ns.
+
+- ``fv_*``. The top gives 0.40 ns at its pin. Its port buffer in the strip (about 30 ps) and the
+  4 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
+  0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register.
+- ``lw_word``, ``lw_fails``, ``lw_valid`` and ``lw_credit``. One ``clk_core`` cycle, less the
+  24 ps of uncertainty, is 776 ps from flop to flop. The top gets 500 ps because its part holds
+  the route of up to 100 um between the channel 0 or 3 pins and the channel buffers, the setup of
+  the receiving flop and the clock skew between the levels. The partition gets the remaining
+  276 ps for clock to output and the wire to its pin, or for the wire from its pin to its input
+  register. In the partition this is 0.50 ns of output delay on ``lw_*`` and 0.50 ns of input
+  delay on ``lw_credit``.
+- ``cfg_*``. These are asynchronous crossings bounded by ``set_max_delay``, 1.0 ns from the
+  launching flop to the capturing flop. The route from ``fbc_regs`` at the east end to channel 0 is
+  about 240 um, so the top gets 0.70 ns and the partition 0.30 ns, from its pin to its first flop
+  for inputs and from its last flop to its pin for outputs.
+- ``rst_vec_n`` and ``rst_core_n``. Bounded at one period of their domain, which the reset lengths
+  above assume. The partition gets 0.30 ns from its pin to its reset synchronizer.
+- Shift mode. The top gives 1.0 ns in and out against ``scan_clk``. South-edge partition ports
+  (``fv_*``, ``scan_in``, ``scan_out``) get 1.0 + 0.05 = 1.05 ns. North-edge ports, which reach the
+  east edge or the band over up to 270 um, get 1.5 ns, leaving 4.0 − 1.5 − 0.12 = 2.38 ns for the
+  ``scan_en`` tree inside the partition.
+
+External drivers are ``BUFx4f_ASAP7_75t_R`` with a 4 fF load at every port, at both levels.
+
+Modes and test
+==============
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Used for
+   * - ``func``
+     - 0
+     - 0
+     - functional sign-off
+   * - ``shift``
+     - 1
+     - free
+     - scan sign-off, shift and capture cycles
+   * - implementation
+     - free
+     - free
+     - the flow's one SDC for repair
+
+In ``shift`` one ``scan_clk`` replaces all six functional clocks through a clock mux in front of
+each domain (``select`` = ``test_mode``). The partition has two muxes (``clk_vec``, ``clk_core``)
+and the top two (``clk_core``, ``clk_ctl``). The shift sign-off constraints fix only
+``test_mode`` = 1 and leave ``scan_en`` free, so that the timer checks the capture cycle
+(``scan_en`` = 0) as well as the shift cycles. The flow repairs with one SDC that leaves both free,
+so that shift paths get hold repair and no clock gate is treated as blocking.
+
+- Full scan. Every flop except the ``fbc_sync`` and ``fbc_reset_sync`` flops is a scan flop
+  (``SDFH``, which has only QN, so a chain inverts at each flop).
+- Four chains per partition and four at the top, stitched by location. Chains 4N to 4N+3 belong to
+  partition N and chains 16 to 19 to the top. With about 2,900 scan flops per partition a chain is
+  about 725 flops long, 2.9 us of shift at 250 MHz.
+- A lockup latch (``DLLx1_ASAP7_75t_R``, on the launching clock) is inserted wherever a chain
+  passes from one clock tree to another, such as from ``clk_vec`` flops to ``clk_core`` flops in a
+  partition.
+- Clock gates are placed per window slot group, FIFO entry, counter group, register group and
+  channel buffer. Each is an ``fbc_clock_gate`` (``ICGx1_ASAP7_75t_R``) with its test enable on
+  ``scan_en``.
+- ``scan_out`` is tied low in the RTL until the flow inserts the chains.
+
+Verification
+============
+
+One self-checking testbench ``fbc_tb`` drives the top's ports and decodes the drain stream. It
+compares every logged fail, flag and tag with what it drove, per channel and per pattern
+(Siracusa-FBC Interface, section Concurrent requests).
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - sustained sparse and dense traffic, the two throughput figures, one channel at 9 of 16
+       groups on every vector with the others idle, activity for power
+   * - ``cap``
+     - small caps and the maximum, the cap tag's contents, a word count of 4,096
+   * - ``overflow``
+     - drops inside and at the end of a pattern, escapes decoded at the true vectors, flags in the
+       right pattern
+   * - ``registers``
+     - every register's reset value and access, reserved addresses, mask, counters, enables
+       changed mid-run, snapshot, arm and disarm
+   * - ``reset_each``
+     - each reset alone in mid-traffic, then re-arm, an access in the first cycle after each reset
+   * - ``reset_all``
+     - all resets together from a random state
+   * - ``reset_min``
+     - each reset at its minimum length, alone and together, with its edges swept across every
+       cycle of a FIFO transfer and of a register handshake
+   * - ``random``
+     - random traffic, masks, enables and caps, with random reset points
+   * - ``review_r1``
+     - one dense pattern longer than 4,096 words at the maximum cap
+   * - ``review_r3``
+     - a stuck pin with pattern lengths 8k+1 to 8k+7
+   * - ``review_r6``
+     - overflow at a pattern end, an empty last window, wholly dropped patterns and
+       ``order_lost``
+   * - ``review_drain_hold``
+     - ``drn_ready`` held low across 300 short patterns
+
+Besides the bench, the project's own scripts run a scan shift simulation through every chain and a
+four-state simulation in which no control output is unknown after reset.
