@@ -186,7 +186,9 @@ module fbc_ch_fifo #(
 
   assign core_running = ~hold_core & ~ack_core & ~hold_vec_sync;
   assign fifo_empty = write_gray_sync == read_gray;
-  assign read_pop = core_running & ~fifo_empty & (credit != 3'd0) & ~core_rst;
+  // A credit returned in this cycle may be spent in this cycle, so the loop
+  // through the top's buffer takes four cycles and one word a cycle flows.
+  assign read_pop = core_running & ~fifo_empty & ((credit != 3'd0) | credit_return) & ~core_rst;
   assign read_bin_next = read_bin + PTR_ONE;
   assign read_word = entries[read_bin[ADDR_WIDTH-1:0]];
 
