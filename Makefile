@@ -31,15 +31,15 @@ mutants:
 	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fbc_channel_mutants
 	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fbc_top_mutants
 
-early:
-	$(FLOW) DESIGN=fbc_channel flow-global-place
-	$(FLOW) DESIGN=fbc_top flow-synth
-	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --early build/fbc_channel/global_place.odb --out $(CI_OUT)/fbc_channel_early
-	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --early build/fbc_top/synth.v --out $(CI_OUT)/fbc_top_early
+early: top
+	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --early build/fbc_channel/placed.odb --out $(CI_OUT)/fbc_channel_early
+	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --early build/fbc_top/placed.odb --out $(CI_OUT)/fbc_top_early
 
-check-floorplan:
+check-floorplan: top
 	$(FLOW) DESIGN=fbc_channel flow-test-check-floorplan
 	$(FLOW) DESIGN=fbc_channel flow-check-floorplan
+	$(FLOW) DESIGN=fbc_top flow-test-check-floorplan-top
+	$(FLOW) DESIGN=fbc_top flow-check-floorplan-top
 
 ci: test-model mutants
 	$(FLOW) DESIGN=fbc_channel flow-ci

@@ -71,7 +71,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cap",
+      "+test=overflow",
+      "+test=registers",
+      "+test=reset_each +seed=2 +drift=1",
+      "+test=reset_all +seed=3 +drift=1",
+      "+test=reset_min +seed=4 +drift=1",
+      "+test=random +seed=5 +drift=1",
+      "+test=review_r1",
+      "+test=review_r3",
+      "+test=review_r6 +seed=6",
+      "+test=review_drain_hold +seed=7"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_channel0"

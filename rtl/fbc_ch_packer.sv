@@ -33,11 +33,13 @@ module fbc_ch_packer (
   logic [35:0]  residue_flags;            // nibble holds a group value
   logic [5:0]   residue_length;
   logic         residue_short;            // residue_length < 15
+  logic         residue_spill;            // one word plus under 15 nibbles, not an ended tail
   logic [3:0]   append_at;                // where the next fragment lands
   logic         end_flush;                // residue holds the tail of an ended pattern
   logic [8:0]   marker_count;
   logic         marker_pending;
   logic         marker_first;
+  logic         marker_last;              // marker_count == 1
   logic         marker_overflow;
   logic [1:0]   idle_cycles;
   logic [2:0]   inflight;                 // words in the word, count and queue stages
@@ -49,22 +51,43 @@ module fbc_ch_packer (
 
   // APPEND
   logic         accept;
+  logic         take_slot;
+  logic         end_blocked;
+  logic [143:0] residue_base;
+  logic [35:0]  residue_flags_base;
   logic [143:0] shifted_data;
   logic [35:0]  shifted_flags;
   logic [143:0] combined;
   logic [35:0]  combined_flags;
   logic [5:0]   combined_length;
   logic         combined_full;
+  logic         combined_over;
+  logic [3:0]   append_plus_one;
+  logic [3:0]   append_plus_two;
 
-  assign frag_ready = residue_short & room & ~(marker_pending & frag_end);
+  // A fragment is also taken while a full word leaves the residue, and an end
+  // while the last marker of the previous end leaves. Back-to-back patterns
+  // with a failing vector every cycle would otherwise lose a slot at each end.
+  assign take_slot = residue_short | (residue_spill & ~marker_pending);
+  assign end_blocked = marker_pending & (end_flush | ~marker_last);
+  assign frag_ready = take_slot & room & ~(end_blocked & frag_end);
   assign accept = frag_valid & frag_ready;
+
+  // Append behind what stays after this cycle's word, and at 0 behind an
+  // ended tail, which leaves whole as its own flush word.
+  assign residue_base = residue_short ? residue : {60'd0, residue[143:60]};
+  assign residue_flags_base = residue_short ? residue_flags : {15'd0, residue_flags[35:15]};
 
   assign shifted_data = {56'd0, frag_data} << {append_at, 2'b00};
   assign shifted_flags = {14'd0, frag_flags} << append_at;
-  assign combined = shifted_data | (residue & {144{~end_flush}});
-  assign combined_flags = shifted_flags | (residue_flags & {36{~end_flush}});
+  assign combined = shifted_data | (residue_base & {144{~end_flush}});
+  assign combined_flags = shifted_flags | (residue_flags_base & {36{~end_flush}});
   assign combined_length = {2'b00, append_at} + {1'b0, frag_length};
-  assign combined_full = combined_length >= 6'd15;
+  // 15 - append_at is ~append_at, so the length tests need no adder
+  assign combined_full = frag_length >= {1'b0, ~append_at};
+  assign combined_over = frag_length >= 5'd15 + {1'b0, ~append_at};
+  assign append_plus_one = append_at + frag_length[3:0] + 4'd1;
+  assign append_plus_two = append_at + frag_length[3:0] + 4'd2;
 
   // OUTPUT SLOT
   // One word a cycle, in this order: the tail of an ended pattern, its
@@ -94,6 +117,9 @@ module fbc_ch_packer (
   logic [143:0] residue_next;
   logic [35:0]  residue_flags_next;
   logic [5:0]   length_next;
+  logic [3:0]   append_next;
+  logic         spill_length;
+  logic         length_empty;
   logic         end_flush_next;
   logic         residue_clock;
 
@@ -101,6 +127,8 @@ module fbc_ch_packer (
   assign take_low = ~clear & accept & ~emit_combined;
   assign take_high = ~clear & emit_combined;
 
+  // With a fragment taken beside an emitted word, the first and last terms
+  // both hold the upper residue, so they may overlap.
   assign residue_next = ({144{take_low}} & combined)
                       | ({144{take_high}} & {60'd0, combined[143:60]})
                       | ({144{~clear & emit_residue}} & {60'd0, residue[143:60]});
@@ -108,27 +136,45 @@ module fbc_ch_packer (
                             | ({36{take_high}} & {15'd0, combined_flags[35:15]})
                             | ({36{~clear & emit_residue}} & {15'd0, residue_flags[35:15]});
 
+  // Append position, spill and empty are formed beside each length, not from
+  // length_next, to keep them off the length path. A spilling residue
+  // appends at length_next - 15, which is + 1 in four bits.
   always_comb begin
     length_next = residue_length;
+    append_next = append_at;
+    spill_length = residue_spill;
+    length_empty = residue_length == 6'd0;
     if (emit_combined) begin
       length_next = combined_length - 6'd15;
+      append_next = combined_over ? append_plus_two : append_plus_one;
+      spill_length = combined_over;
+      length_empty = frag_length == {1'b0, ~append_at};
     end else if (accept) begin
       length_next = combined_length;
+      append_next = combined_full ? append_plus_one : combined_length[3:0];
+      spill_length = combined_full & ~combined_over;
+      length_empty = (append_at == 4'd0) & (frag_length == 5'd0);
     end else if (emit_residue) begin
       length_next = residue_length - 6'd15;
+      append_next = residue_length[3:0] + (residue_length >= 6'd30 ? 4'd2 : 4'd1);
+      spill_length = residue_length >= 6'd30;
+      length_empty = residue_length == 6'd15;
     end else if (flush_word) begin
       length_next = 6'd0;
+      append_next = 4'd0;
+      spill_length = 1'b0;
+      length_empty = 1'b1;
     end
   end
 
   always_comb begin
     end_flush_next = end_flush;
     if (accept & frag_end) begin
-      end_flush_next = length_next != 6'd0;
+      end_flush_next = ~length_empty;
     end else if (flush_end) begin
       end_flush_next = 1'b0;
     end else if (emit_residue) begin
-      end_flush_next = end_flush & (length_next != 6'd0);
+      end_flush_next = end_flush & ~length_empty;
     end
   end
 
@@ -148,12 +194,14 @@ module fbc_ch_packer (
     if (clear) begin
       residue_length <= 6'd0;
       residue_short <= 1'b1;
+      residue_spill <= 1'b0;
       append_at <= 4'd0;
       end_flush <= 1'b0;
     end else begin
       residue_length <= length_next;
       residue_short <= length_next < 6'd15;
-      append_at <= end_flush_next ? 4'd0 : length_next[3:0];
+      residue_spill <= spill_length & ~end_flush_next;
+      append_at <= end_flush_next ? 4'd0 : append_next;
       end_flush <= end_flush_next;
     end
   end
@@ -173,16 +221,19 @@ module fbc_ch_packer (
       marker_count <= 9'd0;
       marker_pending <= 1'b0;
       marker_first <= 1'b0;
+      marker_last <= 1'b0;
       marker_overflow <= 1'b0;
     end else if (accept & frag_end) begin
       marker_count <= {1'b0, frag_dropped} + 9'd1;
       marker_pending <= 1'b1;
       marker_first <= 1'b1;
+      marker_last <= frag_dropped == 8'd0;
       marker_overflow <= frag_overflow;
     end else if (send_marker) begin
       marker_count <= marker_count - 9'd1;
       marker_pending <= marker_count != 9'd1;
       marker_first <= 1'b0;
+      marker_last <= marker_count == 9'd2;
     end
   end
 

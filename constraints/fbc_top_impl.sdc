@@ -1,0 +1,38 @@
+set constraints [file dirname [info script]]
+
+# CLOCKS
+foreach index {0 1 2 3} {
+  create_clock -name clk_vec$index -period 1000 [get_ports clk_vec$index]
+}
+create_clock -name clk_core -period 800 [get_ports clk_core]
+create_clock -name clk_ctl -period 10000 [get_ports clk_ctl]
+create_clock -name scan_clk -period 4000 [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_vec*]
+set_clock_uncertainty -setup 24 [get_clocks clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_ctl]
+set_clock_uncertainty -setup 120 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# test_mode and scan_en are left free, so every clock gate passes its clock
+# and the shift paths get hold repair. The muxes then pass both a functional
+# clock and scan_clk to every flop. They are never live together, and timing
+# one against the other would repair hold for the offset between the two
+# source trees on every path, so the two are made exclusive.
+set_clock_groups -logically_exclusive -group [get_clocks {clk_vec* clk_core clk_ctl}] -group [get_clocks scan_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAMs have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# PORTS
+source $constraints/fbc_top_ports.sdc
+
+# SCAN PORTS
+source $constraints/fbc_top_scan_ports.sdc
+
+# CROSSINGS
+source $constraints/fbc_top_crossings.sdc

@@ -1,0 +1,47 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export TECH_LEF
+
+# The first threshold voltage gives the flops, ties, taps and clock buffers.
+VT_TAGS    ?= L R SL
+PRIMARY_VT := $(firstword $(VT_TAGS))
+LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
+export VT_TAGS PRIMARY_VT
+
+# Small drives crowd the pins, DFFHQx4 has no scan twin and the negative-edge
+# flops are not used, so synthesis leaves them out. Scan flops and clock gates
+# are placed by the flow itself and stay free for the resizer.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+DONT_USE_SYNTH  := $(DONT_USE_COMMON) SDF* ICG*
+DONT_USE_PLACE  := $(DONT_USE_COMMON)
+export DONT_USE_SYNTH DONT_USE_PLACE
+
+# MACROS
+# A level with SRAMs or hardened partitions lists their views. Synthesis
+# keeps the named RTL modules as black boxes.
+SYNTH_BLACKBOXES ?=
+SYNTH_MACRO_LIBS ?=
+MACRO_LEFS       ?=
+MACRO_LIBS       ?=
+export SYNTH_BLACKBOXES SYNTH_MACRO_LIBS MACRO_LEFS MACRO_LIBS
+
+# A level may compute its own outline in OUTLINE_TCL (the top does, from its
+# partitions). TAP_HALO is the row cut-back around macros.
+OUTLINE_TCL ?=
+TAP_HALO    ?= 2
+
+# Setup repair before detailed placement, for a level with a placed timing goal.
+PLACE_SETUP_REPAIR ?= 0
+
+# SETTINGS BY STAGE
+# Each stage's stamp hashes the values of its own variables.
+SYNTH_VARS     := VT_TAGS DONT_USE_SYNTH SYNTH_CLOCK_PS SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_BLACKBOXES SYNTH_MACRO_LIBS
+FLOORPLAN_VARS := VT_TAGS DIE_AREA CORE_AREA CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_DISTANCE SCAN_EXCLUDE_MODULES SCAN_ENABLE_PORT FLOORPLAN_TCL PIN_LAYER PIN_PITCH_TRACKS OUTLINE_TCL TAP_HALO MACRO_LEFS MACRO_LIBS
+PDN_VARS       := PDN_TCL MACRO_LEFS MACRO_LIBS
+PLACE_VARS     := VT_TAGS DONT_USE_PLACE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER PLACE_DENSITY PLACE_SETUP_REPAIR SDC_FILE MACRO_LEFS MACRO_LIBS
+
+SYNTH_SETTINGS     = $(foreach v,$(SYNTH_VARS),$(v)=$($(v)))
+FLOORPLAN_SETTINGS = $(foreach v,$(FLOORPLAN_VARS),$(v)=$($(v)))
+PDN_SETTINGS       = $(foreach v,$(PDN_VARS),$(v)=$($(v)))
+PLACE_SETTINGS     = $(foreach v,$(PLACE_VARS),$(v)=$($(v)))

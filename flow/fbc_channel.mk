@@ -1,0 +1,28 @@
+# SYNTHESIS
+SYNTH_CLOCK_PS ?= 800
+SYNTH_DRIVER   ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
+SYNTH_LOAD_FF  ?= 3.9
+
+# FLOORPLAN
+# The core is the cell area after the scan swap over the utilization, with
+# the plan's height-to-width ratio (89 by 63 um at the estimate).
+CORE_UTILIZATION     ?= 0.52
+CORE_ASPECT          ?= 1.413
+CORE_MARGIN          ?= 1.08
+TAP_DISTANCE         ?= 25
+SCAN_EXCLUDE_MODULES ?= fbc_sync fbc_reset_sync
+SCAN_ENABLE_PORT     ?= scan_en
+FLOORPLAN_TCL        ?= $(FLOW_DIR)/fbc_channel_floorplan.tcl
+PIN_LAYER            ?= M5
+PIN_PITCH_TRACKS     ?= 5
+
+# POWER GRID
+PDN_TCL ?= $(FLOW_DIR)/fbc_channel_pdn.tcl
+
+# PLACEMENT
+SDC_FILE          ?= constraints/fbc_channel_impl.sdc
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M5
+MIN_CLOCK_LAYER   ?= M4
+CLOCK_WIRE_LAYER  ?= M5
+PLACE_DENSITY     ?= 0.60

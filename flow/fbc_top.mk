@@ -1,0 +1,109 @@
+# SYNTHESIS
+# The channel partition is hardened on its own and stays a black box here.
+SYNTH_CLOCK_PS   ?= 800
+SYNTH_DRIVER     ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
+SYNTH_LOAD_FF    ?= 3.9
+SYNTH_BLACKBOXES := fbc_channel
+SRAM_MASTERS     := fakeram_256x64 fakeram7_256x32
+SRAM_LEFS        := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS        := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+
+# PARTITION VIEWS
+# Abstract and timing views of the placed channel. Each corner's view is
+# written in a session of its own, and from the SDC without the port
+# drivers, because write_timing_model would count the driver into every arc.
+PARTITION         := fbc_channel
+PARTITION_ODB     ?= $(BUILD_ROOT)/$(PARTITION)/placed.odb
+PARTITION_SDC     ?= constraints/$(PARTITION)_impl.sdc
+PARTITION_VIEWS   := $(BUILD_ROOT)/fbc_top/partition
+PARTITION_CORNERS := slow typical fast
+PARTITION_LEF     := $(PARTITION_VIEWS)/$(PARTITION).lef
+# The placed partition has no clock tree yet, so its views get no clock
+# insertion, like the top's ideal clocks at placement.
+PARTITION_IDEAL_CLOCKS ?= 1
+
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+corner_libs = $(patsubst %.gz,%,$(addprefix $(BUILD_ROOT)/fbc_top/lib/,$(notdir \
+  $(foreach vt,$(VT_TAGS),$(foreach group,$(LIB_GROUPS),\
+    $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(call corner_tag,$(1))_nldm_2*.lib*)))))))
+
+$(PARTITION_LEF): $(PARTITION_ODB) $(FLOW_DIR)/partition_views.tcl
+	@mkdir -p $(@D)
+	$(call run_tool,partition_lef,env VIEW_CORNER=slow VIEW_LIBS="$(call corner_libs,slow)" \
+	  PARTITION=$(PARTITION) PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) \
+	  VIEW_KIND=lef $(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
+
+define partition_view_rule
+$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_ODB) $(PARTITION_SDC) $(FLOW_DIR)/partition_views.tcl $(call corner_libs,$(1))
+	@mkdir -p $$(@D)
+	$$(call run_tool,partition_$(1),env VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" \
+	  PARTITION=$(PARTITION) PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) \
+	  VIEW_KIND=lib VIEW_IDEAL_CLOCKS=$(PARTITION_IDEAL_CLOCKS) $$(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
+endef
+$(foreach corner,$(PARTITION_CORNERS),$(eval $(call partition_view_rule,$(corner))))
+
+.PHONY: flow-partition-views
+flow-partition-views: $(PARTITION_LEF) $(foreach corner,$(PARTITION_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+
+MACRO_LEFS := $(SRAM_LEFS) $(PARTITION_LEF)
+MACRO_LIBS := $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+
+# FLOORPLAN
+# The outline follows from the placed partition and the top's own cells.
+# Pins on the south and north edges use M5, on the east edge M4.
+OUTLINE_TCL          := $(FLOW_DIR)/fbc_top_outline.tcl
+FLOORPLAN_TCL        := $(FLOW_DIR)/fbc_top_floorplan.tcl
+TOP_UTILIZATION      ?= 0.54
+CORE_ASPECT          ?= 2.0
+CORE_MARGIN          ?= 1.08
+SOUTH_STRIP          ?= 4.0
+BAND_GAP             ?= 2.0
+PARTITION_CHANNEL    ?= 6.0
+SRAM_CHANNEL         ?= 6.0
+REGISTER_STRIP       ?= 12.0
+TAP_DISTANCE         ?= 25
+# Rows stop 0.5 um short of the macros, so the 6 um SRAM channels and the
+# band gap keep rows for the bank registers and hold buffers.
+TAP_HALO             := 0.5
+SCAN_EXCLUDE_MODULES ?= fbc_sync fbc_reset_sync
+SCAN_ENABLE_PORT     ?= scan_en
+PIN_LAYER            ?= M5
+EAST_PIN_LAYER       ?= M4
+PIN_PITCH_TRACKS     ?= 5
+FLOORPLAN_VARS       += PARTITION TOP_UTILIZATION SOUTH_STRIP BAND_GAP PARTITION_CHANNEL SRAM_CHANNEL REGISTER_STRIP EAST_PIN_LAYER
+
+# POWER GRID
+PDN_TCL ?= $(FLOW_DIR)/fbc_top_pdn.tcl
+
+# PLACEMENT
+SDC_FILE          ?= constraints/fbc_top_impl.sdc
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+MIN_CLOCK_LAYER   ?= M4
+CLOCK_WIRE_LAYER  ?= M5
+PLACE_DENSITY     ?= 0.62
+PLACE_SETUP_REPAIR := 1
+
+# FLOORPLAN CHECK
+# The negative test damages the input three ways (a bank turned to R0, the
+# register request pin moved to the south edge, M8 as top routing layer)
+# and passes only when the check rejects each with the matching item.
+TOP_PLACED := $(BUILD_ROOT)/fbc_top/placed.odb
+CHECK_TOP   = $(OPENROAD) scripts/check_floorplan_top.tcl
+CHECK_DAMAGES := orient:SRAM.pair pin:pin.sides layer:top.routing.layer
+
+.PHONY: flow-check-floorplan-top flow-test-check-floorplan-top
+flow-check-floorplan-top: $(TOP_PLACED)
+	CHECK_ODB=$< CHECK_SETTINGS=$(FLOW_DIR)/fbc_top.mk $(CHECK_TOP)
+
+flow-test-check-floorplan-top: $(TOP_PLACED)
+	@mkdir -p $(BUILD_ROOT)/fbc_top/check_test
+	@for case in $(CHECK_DAMAGES); do \
+	  damage=$${case%%:*}; item=$${case#*:}; log=$(BUILD_ROOT)/fbc_top/check_test/$$damage.log; \
+	  if CHECK_ODB=$< CHECK_SETTINGS=$(FLOW_DIR)/fbc_top.mk CHECK_BREAK=$$damage $(CHECK_TOP) > $$log 2>&1; then \
+	    echo "check_floorplan_top passed a damaged input ($$damage)"; exit 1; fi; \
+	  if ! grep -E "^FAIL  $$item" $$log; then \
+	    echo "check_floorplan_top did not name the damage ($$damage)"; exit 1; fi; \
+	done
+	@echo "check_floorplan_top rejected every damaged input"
