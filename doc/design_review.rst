@@ -6,7 +6,9 @@ The plan was reviewed before design work from the requirements and the plan alon
 readings: ordinary operation, then limits, errors and mode changes, then budgets. Each finding
 below was shown with a concrete case, worked step by step or by arithmetic, and the plan was
 corrected for each. The refined design (descriptor queue, FIFO reset handshake, clock budgets,
-directory entry) was then reviewed again in the same way, which gave findings S1 to S6.
+directory entry) was then reviewed again in the same way, which gave findings S1 to S6. Three
+more faults, D1 to D3, were found while the RTL was written, by working cases through the refined
+rules, and the architecture was corrected for each.
 
 Bench runs are named by their ``+test`` argument of ``fbc_tb``.
 
@@ -114,8 +116,9 @@ Plan review
 
 Two budgets were noted as tight rather than faulty. The first-word latency reaches 23 of its 24
 vector cycles, and its stage counts are fixed in Siracusa-FBC Specification, section Throughput
-and latency. No testbench run measures it, because ``lw_valid`` is not a top port. The estimated
-``clk_vec`` insertion is about 320 ps against 350 ps, and the signoff run's clock figures check it.
+and latency. ``lw_valid`` is not a top port, so ``fbc_tb +test=workload`` checks the latency at
+the drain port against 24 vector cycles plus 10 ``clk_core`` cycles. The estimated ``clk_vec``
+insertion is about 320 ps against 350 ps, and the signoff run's clock figures check it.
 
 Review of the refined design
 ============================
@@ -151,10 +154,10 @@ Review of the refined design
        pointer could reach the read side one core cycle before the reset state did, and the FIFO
        then delivered stale words.
      - serious
-     - Pointers are cleared only inside the two-sided hold handshake, never by a reset directly.
-       The minimum reset length covers the whole handshake.
-     - ``fbc_tb +test=reset_min`` and ``fbc_tb +test=reset_each`` with the reset edges swept
-       across the synchronizer timing, ``fbc_tb +test=random``
+     - Pointers are cleared only inside the two-sided flush handshake, never by a reset directly.
+       The handshake itself was later reworked (D1).
+     - ``fbc_tb +test=reset_min`` (resets swept across every cycle of a word's way to the drain),
+       ``fbc_tb +test=reset_each``, ``fbc_tb +test=random``
    * - S4
      - The shift sign-off constraints set ``scan_en`` to 1, so the capture cycle of scan test was
        never timed.
@@ -177,3 +180,53 @@ Review of the refined design
      - The word count takes 13 bits, using one of the reserved bits. The cap register stays at
        12 bits, and the count includes the cap tag.
      - ``fbc_tb +test=cap``, ``fbc_tb +test=review_r1``
+
+Faults found during design
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The FIFO handshake had one hold flag each way, entered on a rising edge of the peer's hold
+       and released once both pointers read 0. With both pointers already 0 a side released one
+       cycle after it held, the peer saw a new rising edge each time, and the pair livelocked,
+       writing a restart marker per round. A hold of one ``clk_core`` cycle could pass unseen by
+       ``clk_vec``. A core reset just after the core side had released deadlocked the pair, since
+       the vector side waited for ``hold_core`` to fall and the core side for ``hold_vec`` to
+       rise.
+     - serious
+     - A third crossing flag, ``ack_core``, acknowledges each hold. The vector side enters the
+       hold on the level of ``hold_core``, and a request that arrives while it waits for
+       ``ack_core`` to fall starts a new round afterwards. The handshake then needs no minimum
+       reset length.
+     - ``fbc_tb +test=reset_min``, ``fbc_tb +test=reset_all``, ``fbc_tb +test=random``
+   * - D2
+     - With the arm as first planned (core request, ``RESTART`` to every channel, acknowledge), a
+       restart marker from an earlier handshake (after ``rst_core_n`` or an ``rst_vecN_n``)
+       could reach the merge after it entered ARMING and before the arm's own ``RESTART``. It
+       synced its channel, the marker of the ``RESTART`` then arrived while ARMED and was taken
+       as a channel reset, and the merge disarmed. In simulation an arm written while
+       ``rst_core_n`` was low ended disarmed in 4 of 4 tries.
+     - serious
+     - Five-step arm: the merge discards every word until a final sync request, which follows
+       the channels' ``RESTART`` and a poll of their FIFO status, and a channel counts as synced
+       only while its last word was a restart marker.
+     - No bench run writes an arm while ``rst_core_n`` is low. ``fbc_tb +test=registers`` arms
+       while a channel is in reset.
+   * - D3
+     - The FIFO read side spent a returned credit only in the cycle after it had counted it, so
+       the credit loop took five ``clk_core`` cycles and a lone channel got 0.8 word per core
+       cycle. That equals its own peak of one word per vector cycle, so a backlog left by a merge
+       stall never drained while the channel stayed at its peak.
+     - minor
+     - A credit may be spent in the cycle in which it returns. The loop is four cycles, and a
+       lone channel with a backlog gets one word per core cycle.
+     - ``fbc_tb +test=workload`` (one busy channel, no overflow). The rate of one word per core
+       cycle is not measured at the ports.

@@ -375,7 +375,8 @@ The port uses a 4-phase request/acknowledge handshake on ``clk_ctl``:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host raises a new request only after ``reg_ack`` is low.
 
-While ``rst_ctl_n`` is asserted ``reg_ack`` is 0. ``reg_addr[9]`` = 1 selects a channel register,
+``reg_ack`` is 0 from the first ``clk_ctl`` edge after ``rst_ctl_n`` is asserted, and a request
+is taken only after the reset has ended. ``reg_addr[9]`` = 1 selects a channel register,
 with the channel in ``reg_addr[8:7]`` and the channel address in ``reg_addr[6:0]``. ``reg_addr[9]``
 = 0 selects a top register at ``reg_addr[6:0]``, and then ``reg_addr[8:7]`` must be 0. Reserved
 addresses read 0, ignore writes and are acknowledged.
@@ -389,8 +390,10 @@ Log-word link
 The partition's FIFO read side sends a word by raising ``lw_valid`` for one ``clk_core`` cycle
 with ``lw_word`` and ``lw_fails``, one word per cycle at most and only while it holds a credit. It
 holds 4 credits after ``rst_core_n``, spends one per word sent and regains one for each cycle in
-which ``lw_credit`` is 1. The top pulses ``lw_credit`` for one cycle for each word that the merge
-pops from the channel's 4-entry buffer, so the buffer always has room for a word that arrives.
+which ``lw_credit`` is 1. ``lw_credit`` is registered in the partition, and a credit may be spent
+in the cycle in which it leaves that register, so ``lw_valid`` can rise two cycles after
+``lw_credit``. The top pulses ``lw_credit`` for one cycle for each word that the merge pops from
+the channel's 4-entry buffer, so the buffer always has room for a word that arrives.
 
 Configuration link
 ------------------
@@ -399,7 +402,8 @@ The top's ``clk_ctl`` master raises ``cfg_req`` and keeps ``cfg_we``, ``cfg_addr
 ``cfg_wdata`` stable while it is 1. The channel synchronizes ``cfg_req`` into ``clk_vec``,
 performs the access once, holds ``cfg_rdata`` and raises ``cfg_ack``. It drops ``cfg_ack`` after
 ``cfg_req`` has fallen. The master raises a new request only after it has seen ``cfg_ack`` low.
-While ``rst_vec_n`` is asserted the channel gives no acknowledge.
+From the first ``clk_vec`` edge after ``rst_vec_n`` is asserted until the reset ends the channel
+gives no acknowledge.
 
 Registers
 =========
@@ -433,13 +437,13 @@ Every top register except ``ID`` lives in ``clk_core`` and takes its reset value
      - RW
      - 0x0000_0FFF
      - [11:0] data words kept per pattern, applied at the next pattern close, or at once while
-       disarmed
+       the merge is not armed
    * - 0x003
      - ``ENABLE``
      - RW
      - 0x0000_000F
      - [3:0] channel enables as written, applied at the next pattern close, or at once while
-       disarmed
+       the merge is not armed
    * - 0x004
      - ``STATUS``
      - RO
@@ -532,7 +536,7 @@ reset values from ``rst_vecN_n``. Bits not listed read 0 and ignore writes.
      - 0x0000_0000
      - [11:0] fails of pin n = A − 0x40, saturating at 4,095
 
-``RESTART`` empties the channel's FIFO through the reset handshake, clears the window, encoder,
+``RESTART`` empties the channel's FIFO through the flush handshake, clears the window, encoder,
 packer and pending state, clears ``order_lost``, ``overflow_seen`` and the dropped-window count,
 and makes the channel wait for its next ``fv_pstart``. It keeps the mask and the counters.
 ``STATUS`` bit 2 is 0 from a reset or ``RESTART`` until the handshake has completed, so the
@@ -552,17 +556,23 @@ Concurrent requests
        request. Two handshakes never meet on one channel or on the core slave. The arm's four
        ``RESTART`` writes run at once on four different channels.
    * - a merge write and a drain read on one bank
-     - The write wins and the read retries in a later cycle. No word is lost or repeated.
+     - The write goes ahead. The read waits one cycle and then goes ahead, because the next
+       cycle's writes go to other banks. No word is lost or repeated.
    * - a directory page swap and a pattern close
-     - The close waits one cycle.
+     - The close goes ahead and its entry is written into the fill page. The swap waits until
+       the entry has been written.
    * - arming and channel traffic
      - Words that reach the merge from a channel before its restart marker are discarded. The
        channel's pattern that is open at its ``RESTART`` is lost, and the channel starts with its
        next ``fv_pstart``.
+   * - an arm and an armed merge
+     - The open pattern is closed with the reset flag, as for a disarm, and then the arm runs.
+       With no pattern started during the arm, ``CONTROL`` reads armed after ``reg_ack``, also
+       when that close had to wait for directory or log room.
    * - an ``ENABLE`` write and an open pattern
-     - The write applies at the close of the open pattern, which finishes with the old enables.
-       While disarmed it applies at once. ``ENABLE`` reads back the written value at once, and
-       ``STATUS[3:0]`` shows the enables in effect.
+     - The write applies at the first close after the core performs it, and the open pattern
+       finishes with the old enables. While the merge is not armed it applies at once. ``ENABLE``
+       reads back the written value at once, and ``STATUS[3:0]`` shows the enables in effect.
    * - a ``CAP`` write and an open pattern
      - As for ``ENABLE``. The open pattern finishes under the old cap, and ``CAP`` reads back the
        written value at once.
@@ -573,7 +583,8 @@ Concurrent requests
      - A vector captured between ``reg_req`` rising and ``reg_ack`` rising may be counted or not.
        Later vectors are counted from 0.
    * - ``SNAPSHOT`` and the live counters
-     - Both counters are copied in the same ``clk_core`` cycle.
+     - Both counters are copied in the same ``clk_core`` cycle. ``PERF_WORDS`` then holds the
+       words granted up to two cycles before that cycle, because its count trails the grants.
    * - a register access and a reset of the register's domain
      - No acknowledge while the reset is asserted. The access completes after the reset ends and
        acts on the state after the reset. An access already acknowledged by the slave but not yet

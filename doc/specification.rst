@@ -67,8 +67,8 @@ clock-gated per group of four pins and cleared by ``rst_vec_n`` and by ``CLEAR_C
 ``fbc_ch_fifo`` holds ``FIFO_DEPTH`` words of 68 bits (kind 2, payload 60, fail count 6), each
 entry behind its own clock gate. Its pointers cross in Gray code through ``fbc_sync``. The read
 side runs on ``clk_core`` and sends one word per cycle at most on ``lw_*`` while it holds
-credits. ``FIFO_DEPTH`` is 16 by default, 8 and 32 are allowed, and it is never overridden at
-instantiation.
+credits. ``FIFO_DEPTH`` is 32 by default (section Burst and FIFO depth), 8 and 16 are allowed,
+and it is never overridden at instantiation.
 
 Top
 ---
@@ -90,16 +90,18 @@ and chip enable for each bank. ``fbc_logmem`` is eight ``fbc_sram_256x64`` (``fa
 
 ``fbc_directory`` is two ``fbc_sram_256x32`` (``fakeram7_256x32``) used as fill page and drain
 page. The merge writes one entry into the fill page when a pattern closes. The pages swap when the
-drain page has no unconsumed entry and the fill page holds at least one.
+drain page has no unconsumed entry and the fill page holds at least one. A swap never shares a
+cycle with an entry write, and it waits for the write to finish.
 
 ``fbc_drain`` reads the log in address order, one read per cycle at most, and sends every written
 word unchanged on ``drn_data``. It follows the write pointer inside the open pattern, so a
 pattern's words leave while the pattern is still being written, but it reads only words whose
 write has completed. It never sends past the last word of the oldest closed pattern whose trailer
-is still owed, and after that word it sends the trailer. A pattern with a word count of 0 gets
-its trailer directly. A read that meets a write on its bank loses and retries. Words are freed for
-the merge as they are read. ``drn_data`` and ``drn_valid`` come straight from flops through a
-2-entry output skid buffer.
+is still owed, and after that word it sends the trailer. A pattern with a word count of 0 gets its
+trailer directly. A read that meets a write on its bank waits one cycle in a holding register in
+``fbc_logwrite`` and then goes ahead, because the next cycle's writes go to the banks after that
+one. Words are freed for the merge as they are read. ``drn_data`` and ``drn_valid`` come straight
+from flops through a 2-entry output skid buffer.
 
 Each configuration field lives only in the domain that uses it, with no shadow copy. The pin mask
 is in the channel (``clk_vec``), and the cap, the enables and the arm state are in the merge
@@ -134,15 +136,19 @@ point the decoder loses the vector positions of later windows in the pattern.
 Packing and flush
 -----------------
 
-The packer keeps a residue of r bits, a multiple of 4 and below 60 before it accepts a fragment. A
-fragment of f bits is appended at bit r. When r + f reaches 60 the packer writes the low 60 bits
-as a data word (kind 0) and keeps the rest. It accepts a fragment only when r is below 60 after
-the previous write and the FIFO has room.
+The packer keeps a residue of r bits, a multiple of 4. A fragment of f bits is appended at bit r.
+When r + f reaches 60 the packer writes the low 60 bits as a data word (kind 0) and keeps the
+rest. It accepts a fragment when r is below 60, or when r is below 120 and the low 60 bits leave
+as a word in the same cycle, and only while fewer than four of its words are on their way to the
+FIFO (word register, fail count stage and a 4-entry output queue). The output queue can therefore
+always take a word, and the packer keeps one word per cycle without a ready from the FIFO.
 
 A partial word is flushed as kind 1: the residue bits, a single 1 at bit r, then zeros. The
-decoder recovers the stream bits by dropping the highest set bit and everything above it. The
-packer flushes when r > 0 and either no fragment has been accepted for 3 consecutive cycles or the
-pattern ends. At a pattern end the flush comes before the end marker.
+decoder recovers the stream bits by dropping the highest set bit and everything above it. With
+r > 0 the packer writes the flush in the third consecutive cycle in which it accepts no fragment.
+A pattern's end arrives with its last fragment, and the packer then writes the flush (if r > 0)
+and the end markers before any word of the next pattern. It already appends the next pattern's
+fragments to the emptied residue meanwhile, so the residue can briefly hold more than 60 bits.
 
 Words on the link
 -----------------
@@ -179,7 +185,7 @@ bit 0 the pattern's overflow flag and bit 1 the channel's ``order_lost`` status 
 then writes one further end marker, with bit 0 set, for each wholly dropped pattern recorded in the
 same queue entry (section Drops and pattern ends).
 
-The FIFO's vector side writes a restart marker as its first word every time the FIFO reset
+The FIFO's vector side writes a restart marker as its first word every time the FIFO flush
 handshake completes, which happens after ``rst_vec_n``, after a ``RESTART`` and after a reset of
 the read side. The merge consumes end and restart markers and never writes them into the log.
 
@@ -225,39 +231,46 @@ Log words
    * - [30]
      - order lost
    * - [31]
-     - reserved, 0
+     - 0 in the trailer
 
 The word count reaches at most ``CAP`` + 1 = 4,096 (the cap tag after 4,095 data words), so it
-needs 13 bits. It takes the one reserved bit that the 12-bit count had left free. The pattern
-number counts patterns since arming, from 0 for the first.
+needs 13 bits. The pattern number counts patterns since arming, from 0 for the first. Inside the
+top, bit 31 of a stored entry marks the first pattern closed since arming. The drain numbers that
+trailer 0 and each later one by adding 1, and it sends the bit as 0.
 
 Drops and pattern ends
 ======================
 
 Vectors are never back-pressured. When the word path stalls, the channel drops whole windows. A
 window is dropped when one of its failing vectors finds its ring slot still held, or when the
-descriptor queue has no room for it. A window is queued only when at least two entries are free,
-so one entry always remains for a pattern end. A dropped window still counts its fails in the pin
-counters. A drop sets the pattern's overflow flag and the channel's ``overflow_seen`` status, and
-adds one to the channel's dropped-window count.
+descriptor queue has no room for it. A dropped window still counts its fails in the pin counters.
+A drop sets the pattern's overflow flag and the channel's ``overflow_seen`` status, and adds one to
+the channel's dropped-window count.
 
-The descriptor queue holds two kinds of entry:
+The descriptor queue holds three kinds of entry:
 
 - WINDOW: ``vmask``, first slot, ``drops_before[15:0]``,
-- END: overflow flag, ``drops_before[15:0]`` (drops at the end of the pattern),
-  ``dropped_patterns[7:0]``.
+- WINDOW with END: the same fields with the pattern's overflow flag and
+  ``dropped_patterns[7:0]``, for a pattern whose last window is kept,
+- END: overflow flag, ``drops_before[15:0]`` (drops at the end of the pattern, the dropped last
+  window included), ``dropped_patterns[7:0]``, for a pattern whose last window is dropped.
+
+A pattern's last window carries its end and needs one free entry. Every other window needs two, so
+that one entry always remains for an end. The end of a kept last window costs neither a queue entry
+nor an encoder cycle, so patterns that fail on every vector can follow each other at one vector per
+cycle.
 
 A drop count belongs to the position where the drops happened. It travels in the next queued
 entry of the same pattern and is cleared there, or at the pattern's end. The encoder writes an
 escape for a non-zero ``drops_before`` ahead of the entry's own fragments or end request.
 
-Pattern ends are never dropped. Because a window needs two free entries, the queue can only fill
-with an END entry at its tail. An end that finds the queue full is folded into that entry as
-``dropped_patterns`` + 1, and no window of the folded pattern can be in the queue. Its end marker
-later carries overflow = 1. If ``dropped_patterns`` would pass 255 it stays at 255 and the sticky
-``order_lost`` status bit is set. The merge can then no longer pair this channel's patterns with
-the others, and every later end marker of the channel carries order lost until ``RESTART`` or
-``rst_vec_n``.
+Pattern ends are never dropped. Because a plain window leaves a free entry behind it, a full queue
+always ends in an entry that carries an end. An end that finds the queue full is folded into that
+entry as ``dropped_patterns`` + 1, and no window of the folded pattern can be in the queue. Its
+end marker later carries overflow = 1. If ``dropped_patterns`` would pass 255 it stays at 255 and
+the sticky ``order_lost`` status bit is set. The merge can then no longer pair this channel's
+patterns with the others, and every later end marker of the channel carries order lost until
+``RESTART`` or ``rst_vec_n``.
 
 Merge, cap and close
 ====================
@@ -271,11 +284,13 @@ order-lost flag, and uses a grant slot. End markers of disabled channels are use
 
 When ``ended`` = 4'hF the pattern closes. The merge writes one cap tag if any word was suppressed,
 then the directory entry, increments the pattern number and applies the cap and the enables
-written since the last close. While the merge is not armed, cap and enable writes apply at once. The close waits while any of these holds:
+written since the last close. While the merge is not armed, cap and enable writes apply at once.
+The close waits while any of these holds:
 
 - the fill page holds 256 entries, whatever the drain page holds,
 - the log memory has fewer than 3 free words,
-- the pages swap in that cycle (the close waits one cycle).
+- the word count and the suppressed-word sums have not caught up with the last grants, which they
+  trail by up to two cycles to keep their adders off the grant path.
 
 The merge also stops granting while the log memory has fewer than 3 free words. The drain frees
 words inside the open pattern, so this stall ends while ``drn_ready`` is given. While the close
@@ -305,15 +320,17 @@ Logging is armed by a register write made between patterns. The merge has three 
      - ``synced`` = 4'hF
      - merged
 
-An arm (``CONTROL`` write with bit 0 = 1) runs in ``fbc_regs`` in four steps:
+An arm (``CONTROL`` write with bit 0 = 1) runs in ``fbc_regs`` in five steps:
 
 1. A core request puts the merge into ARMING, and its acknowledge is awaited.
 2. ``RESTART`` is written to all four channels at once, and all four acknowledges are awaited.
-3. The four channel ``STATUS`` registers are read until every channel reports its FIFO running
-   (bit 2).
-4. A second core request opens the sync, and ``reg_ack`` is given after its acknowledge.
+3. The four channel ``STATUS`` registers are read, all four at once, until every channel reports
+   its FIFO running (bit 2).
+4. A core write to the internal address 0xF, which the register port cannot reach, opens the sync,
+   and its acknowledge is awaited.
+5. ``reg_ack`` is given.
 
-Each ``RESTART`` empties its channel's FIFO through the reset handshake and clears the window,
+Each ``RESTART`` empties its channel's FIFO through the flush handshake and clears the window,
 encoder, packer and pending state. The channel then waits for its next ``fv_pstart``, and the
 restart marker written after the handshake is the first word that the merge keeps from it.
 
@@ -330,8 +347,8 @@ merge closes the open pattern at once, if the pattern has consumed any word or e
 channel has already ended the open pattern waits in its buffer and closes the next pattern
 instead, which is the one whose words the channel lost. A disarm (``CONTROL`` write with bit 0 =
 0) makes the same close with only the reset flag and goes to DISARMED. A disarm in ARMING goes to
-DISARMED directly. An arm written while ARMED first closes the open pattern as a disarm does, and
-an arm written in ARMING starts the sequence again.
+DISARMED directly. An arm written while ARMED first closes the open pattern as a disarm does and
+then arms, and an arm written in ARMING starts the sequence again.
 
 The tester must send no ``fv_pstart`` on any channel from the ``CONTROL`` write until
 ``reg_ack``. Otherwise a channel whose ``RESTART`` lands before that pattern start logs the pattern
@@ -369,13 +386,16 @@ edge that loads the first vector into the port register, for a full window of ei
      - encoder pops the descriptor and reads the slot, compacts the groups, and registers the
        first fragment at 12
    * - 13
-     - fragment in the packer residue, with a word written at once if r + f reaches 60
-   * - 14 to 16
+     - fragment in the packer residue, or a full word in the packer's word register if r + f
+       reaches 60
+   * - 14, 15
      - no further fragment in the worst case
-   * - 17
-     - flush word written
-   * - 18, 19
-     - FIFO entry written and Gray write pointer registered by 19
+   * - 16
+     - flush word in the packer's word register
+   * - 17, 18
+     - fail count of the word, then the packer's output queue
+   * - 19
+     - FIFO entry written and Gray write pointer registered
    * - 19 to 23
      - read side, 5 ``clk_core`` cycles (4.0 ns), ``lw_valid`` by 23
 
@@ -385,6 +405,14 @@ stage, and the output register, into which the entry is read when the pointers d
 credit is held. The worst case is 23 vector cycles against the limit of 24. A window that follows
 drops sends its escape one cycle ahead of its first fragment, but drops only follow a stall, which
 the requirement excludes. The RTL keeps these stage counts.
+
+``lw_valid`` is not a top port, so the testbench checks the latency at the drain port, against
+24 vector cycles plus 10 ``clk_core`` cycles (32 ns) from the capture of the first vector to
+``drn_valid``, with ``drn_ready`` high. With the merge, the log memory and the drain idle the top
+takes 6 cycles from ``lw_valid``: the channel buffer entry and its grant, the merge's output
+register and write pointer, the bank register (where the drain sees the new write pointer and
+issues its read), the SRAM write, the SRAM read, and the drain's output register. That gives
+23 + 4.8 = 27.8 ns at worst.
 
 Channel and merge rates
 -----------------------
@@ -401,27 +429,37 @@ on every vector give 53 bits, or 0.88 word per vector.
 
 The credit link must let one channel deliver a word every ``clk_core`` cycle. A word popped at
 cycle t returns as a new word in the channel buffer at t + 4: the ``lw_credit`` flop at t + 1, the
-partition's input register at t + 2, the read side's output register at t + 3 and the buffer entry
-at t + 4. Four buffer entries therefore cover the loop.
+partition's input register at t + 2, where the read side spends the returned credit in the same
+cycle, the read side's output register at t + 3 and the buffer entry at t + 4. Four buffer entries
+therefore cover the loop.
 
 Drain and fill time
 -------------------
 
 The drain reads one word per cycle unless its bank is one of the two being written. The writes
-advance two banks per cycle and the drain one, so the bank distance between them falls by one after
-each read and by two after each lost read. It settles into a 7-cycle loop with 6 reads, and the
-drain takes 6 words in 7 cycles while the merge writes 2 per cycle. From empty, the log memory then
-fills at 2 − 6/7 = 8/7 words per cycle and reaches the 3-word margin after
-2,045 / (8/7) ≈ 1,790 cycles, about 1,800. At the end of the dense measurement window (576 cycles
-after the first write) it holds about 658 words, so the merge never stalls inside the window.
+advance two banks per cycle and the drain one, so the bank distance between them falls by one
+after each read and by two after each cycle in which the read waits. It settles into a 7-cycle
+loop with 6 reads, and the drain takes 6 words in 7 cycles while the merge writes 2 per cycle.
+From empty, the log memory then fills at 2 − 6/7 = 8/7 words per cycle and reaches the 3-word
+margin after 2,045 / (8/7) ≈ 1,790 cycles, about 1,800. At the end of the dense measurement window
+(576 cycles after the first write) it holds about 658 words, so the merge never stalls inside the
+window.
 
 Burst and FIFO depth
 --------------------
 
-With the merge stalled, a channel holds ``FIFO_DEPTH`` words in its FIFO, 4 in its channel buffer
-and 1 in its output register, and after that the ring's 16 slots. A channel at one word per vector
-therefore rides out a complete merge stall of about ``FIFO_DEPTH`` + 21 vector cycles before its
-first drop, which is about 29, 37 and 53 cycles for depths 8, 16 and 32.
+The first synthesis of the partition at depth 16 gave 20,787 cells after the floorplan, tap cells
+and the scan flop swap included, against the estimate of about 24,000. The 16-entry FIFO took
+2,686 of them, so depth 32 adds about 2,700 cells and is the allowed depth nearest the estimate,
+which is why it is the default. At depth 32 the partition has 23,602 cells after the floorplan.
+
+The depth sets the burst that a channel rides out while the merge takes none of its words. At one
+word per vector cycle a channel always has about four words on their way through the FIFO's
+pointer synchronizers and the link, three in the packer's output stages and nine vectors in the
+ring that the encoder has not yet read. When the merge stops, the FIFO and the channel buffer take
+about ``FIFO_DEPTH`` further words, the packer about two, and the ring has seven free slots. The
+first window is therefore dropped about ``FIFO_DEPTH`` + 10 vector cycles after the merge stops,
+which is about 42 cycles at depth 32 (18 and 26 at depths 8 and 16).
 
 Measured figures
 ----------------
@@ -468,7 +506,7 @@ Crossings
      - ``clk_core``
      - qualified by the synchronized write pointer
      - 0.8 ns
-   * - ``hold_vec``, ``hold_core``
+   * - ``hold_vec`` (``clk_vec``), ``hold_core`` and ``ack_core`` (``clk_core``)
      - the other FIFO side
      - ``fbc_sync``
      - 0.8 ns
@@ -513,7 +551,7 @@ Effect of each reset alone
      - Effect elsewhere
    * - ``rst_vecN_n``
      - the capture, window store, descriptor queue, encoder, packer, pin counters, mask and
-       status of channel N, and its FIFO write side, which empties the FIFO through the reset
+       status of channel N, and its FIFO write side, which empties the FIFO through the flush
        handshake
      - The channel's restart marker reaches the merge after the handshake. If logging is armed the
        merge closes the open pattern with ``overflow[N]`` and the reset flag and disarms. The
@@ -536,97 +574,84 @@ Effect of each reset alone
 No port accepts a transfer while the logic behind it is in reset. The outcome of a register
 access that meets a reset is in Siracusa-FBC Interface, section Concurrent requests.
 
-FIFO reset handshake
+FIFO flush handshake
 --------------------
 
-Each FIFO side X (vector or core) has a register ``hold_X``, which it sends to the other side
-through ``fbc_sync``:
+A channel's FIFO is emptied on both sides by one handshake, which runs whenever either side is
+reset and on every ``RESTART``. Three flags cross between the sides, each through its own
+``fbc_sync``: ``hold_vec`` from the vector side, and ``hold_core`` and ``ack_core`` from the core
+side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 
-- ``hold_X`` is 1 while X's reset is asserted (on the vector side also while a ``RESTART`` is
-  pending), and it is set on a rising edge of the synchronized peer hold,
-- while ``hold_X`` is 1, side X neither writes nor reads,
-- X clears its own pointer, binary and Gray, only while ``hold_X`` and the synchronized peer hold
-  are both 1,
-- X drops ``hold_X`` when its reset is released, its own pointer is 0 and the synchronized peer
-  pointer is 0,
-- X transfers again only when ``hold_X`` = 0 and the synchronized peer hold = 0.
+1. The vector side sets ``hold_vec`` at the first ``clk_vec`` edge of the reset, or at the end of
+   the ``RESTART`` pulse, and stops writing. ``STATUS`` bit 2 falls.
+2. The core side sees ``hold_vec``, stops reading, clears its read pointer (binary and Gray) and
+   sets ``ack_core``.
+3. The vector side sees ``ack_core`` and clears its write pointer.
+4. Once its reset has been released, its write pointer is 0 and the synchronized read pointer
+   reads 0, the vector side drops ``hold_vec`` and waits for ``ack_core`` to fall.
+5. The core side sees ``hold_vec`` fall and drops ``ack_core`` once the synchronized write pointer
+   and its own read pointer are both 0.
+6. The vector side sees ``ack_core`` fall, writes the restart marker into the first entry and runs
+   again. ``STATUS`` bit 2 rises.
 
-The reset of a domain never clears a FIFO pointer directly. A one-sided reset that cleared the
-write pointer could otherwise show the read side an empty FIFO a cycle before its hold arrived, and
-with other timing the read side could deliver stale entries. FIFO storage has no reset. The credit
-counter is reset to 4 by ``rst_core_n`` only, and the handshake keeps the read side from sending
-during its first cycles after a reset.
+The core side reads only while ``hold_core``, ``ack_core`` and the synchronized ``hold_vec`` are
+all 0, so it resumes after step 5 and finds the restart marker as its first word.
+
+``rst_core_n`` sets ``hold_core``, which falls at the first ``ack_core`` after the core reset ends.
+The vector side enters step 1 whenever it sees ``hold_core`` (a level, not an edge) and runs the
+same round. While the core reset lasts, the core side drops ``ack_core`` at step 5 without the
+pointer check, and the vector side, still seeing ``hold_core``, starts a new round at step 6
+instead of writing a marker. Rounds repeat until ``hold_core`` has fallen.
+
+Every request is a level that stays until a round has served it. A reset, ``RESTART`` or
+``hold_core`` that arrives while the vector side waits for ``ack_core`` to fall is held and starts
+a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
+release the new one. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
+that cleared the write pointer could otherwise show the read side an empty FIFO a cycle before its
+hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
+reset. The credit counter is reset to 4 by ``rst_core_n`` only.
+
+After a reset of the minimum length the FIFO runs again about 7.5 ns after the last release. In a
+randomized simulation of ``fbc_ch_fifo`` with resets and ``RESTART`` pulses in bursts, at random
+phases of the handshake, it ran again at most 22.6 ns after the last release.
 
 Minimum reset lengths
 ---------------------
 
-A reset must stay asserted until every handshake that it starts has cleared both sides. We count
-each synchronizer as three cycles of its clock (the phase and two stages), and then count every
-step at the slower clock involved.
+A reset only has to reach its reset synchronizers. A synchronizer asserts its output at once,
+and after the pin is released it keeps the domain's synchronous reset for two more clock edges, or
+three when the release falls inside the recovery window. Every flop of the domain therefore sees
+at least two edges of its reset, whatever the length of the pulse, and every pipeline is cleared
+at the first of them. The handshakes need no more than that:
 
-.. list-table:: FIFO handshake after ``rst_vecN_n``
-   :header-rows: 1
+- FIFO flush. Each request (``hold_vec``, ``hold_core``, a held reset or ``RESTART``) is set at the
+  first edge of the reset and kept until its round completes, which happens after the release.
+- Requests from ``fbc_regs`` after ``rst_ctl_n``. A master's request is cleared at the first
+  ``clk_ctl`` edge of the reset, and the next one can rise no earlier than the fifth edge, after
+  two edges of reset, the port register and the decode. A slave sees the fall within 4 ns and
+  drops its acknowledge one cycle later, and the master checks that acknowledge through its own
+  synchronizer before it raises a new request.
+- A slave's own reset. The slave gives no acknowledge from the first edge of its reset, and an
+  access that its master has not yet seen acknowledged is performed after the release
+  (Siracusa-FBC Interface, section Concurrent requests).
 
-   * - Step
-     - Clock
-     - Cycles
-     - ns
-   * - synchronizer asserts, ``hold_vec`` set
-     - ``clk_vec``
-     - 1
-     - 1.0
-   * - ``hold_vec`` through the read side's ``fbc_sync``
-     - ``clk_core``
-     - 3
-     - 2.4
-   * - ``hold_core`` set, read pointer cleared
-     - ``clk_core``
-     - 2
-     - 1.6
-   * - ``hold_core`` through the write side's ``fbc_sync``
-     - ``clk_vec``
-     - 3
-     - 3.0
-   * - write pointer cleared
-     - ``clk_vec``
-     - 1
-     - 1.0
-   * - cleared read pointer through the write side's ``fbc_sync``
-     - ``clk_vec``
-     - 3
-     - 3.0
-   * - total
-     -
-     - 13
-     - 12.0
-
-After ``rst_core_n`` the same steps run mirrored (0.8 + 3.0 + 2.0 + 2.4 + 0.8 + 2.4 = 11.4 ns).
-Counted at the slower clock, ``clk_vec``, either handshake takes 13 cycles, 13 ns. The pipelines
-in both domains clear at the first edge, because their synchronous reset lasts as long as the
-synchronizer output.
-
-For ``rst_ctl_n`` the handshake to clear is the configuration request in progress. The master's
-request flop clears at the first ``clk_ctl`` edge (10 ns). The slave sees the request fall after
-three cycles of ``clk_vec``, the slower slave clock (3 ns), and drops its acknowledge (1 ns). The
-fall then needs three ``clk_ctl`` cycles through the master's ``fbc_sync`` (30 ns). That makes
-44 ns, of which the release of the reset synchronizer covers at least one ``clk_ctl`` cycle, so the
-reset itself must last 34 ns. A shorter reset lets the master read a stale low acknowledge and
-start a new request while the slave still holds the old one.
+We keep the minimums below, which the testbench applies and which leave margin on every path
+above. At 16 ns the part of a FIFO round that precedes the release (steps 1 to 3) is also finished
+inside the reset. Counting each synchronizer as three cycles of its own clock (the phase and two
+stages), it takes 1.0 + 2.4 + 0.8 + 3.0 + 1.0 = 8.2 ns after ``rst_vecN_n``, and
+0.8 + 3.0 + 8.2 = 12.0 ns after ``rst_core_n``, which first has to pass ``hold_core`` to the
+vector side.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
 
    * - Reset
-     - Needed
      - Minimum
    * - ``rst_vec0_n`` to ``rst_vec3_n``
-     - 13 ns
      - 16 ns (16 ``clk_vec`` cycles)
    * - ``rst_core_n``
-     - 13 ns
      - 16 ns (20 ``clk_core`` cycles)
    * - ``rst_ctl_n``
-     - 34 ns
      - 40 ns (4 ``clk_ctl`` cycles)
 
 The minimum lengths hold for each reset alone and for any combination.
@@ -639,11 +664,13 @@ at the third when the first edge falls inside the recovery window. The first edg
 domain acts is the one after that.
 
 - After ``rst_vecN_n``, a vector at the first or second ``clk_vec`` edge is ignored, a vector at
-  the third may be taken or ignored, and from the fourth edge on vectors are taken. The FIFO runs
-  again a few cycles after the release, which the ring absorbs, so the first pattern after the
-  reset is logged without drops.
+  the third may be taken or ignored, and from the fourth edge on vectors are taken. A pattern
+  that starts at once writes its first FIFO word 10 cycles after its first vector at the earliest
+  (a one-vector pattern), which is usually after the FIFO runs again. Otherwise its words wait in
+  the packer and the window store until it does.
 - After ``rst_core_n``, the merge and the drain act from the third or fourth ``clk_core`` edge.
-  The channels' restart markers follow within a few cycles and are discarded.
+  The channels' restart markers follow when their FIFOs run again, and the merge, which is
+  disarmed, discards them.
 - After ``rst_ctl_n``, a request held from the first ``clk_ctl`` cycle is taken once the
   synchronizer has released and the masters have seen their acknowledges low.
 
@@ -876,8 +903,8 @@ so that shift paths get hold repair and no clock gate is treated as blocking.
 - Full scan. Every flop except the ``fbc_sync`` and ``fbc_reset_sync`` flops is a scan flop
   (``SDFH``, which has only QN, so a chain inverts at each flop).
 - Four chains per partition and four at the top, stitched by location. Chains 4N to 4N+3 belong to
-  partition N and chains 16 to 19 to the top. With about 2,900 scan flops per partition a chain is
-  about 725 flops long, 2.9 us of shift at 250 MHz.
+  partition N and chains 16 to 19 to the top. The first synthesis at depth 32 has 6,049 scan
+  flops per partition, so a chain is about 1,510 flops long, 6.0 us of shift at 250 MHz.
 - A lockup latch (``DLLx1_ASAP7_75t_R``, on the launching clock) is inserted wherever a chain
   passes from one clock tree to another, such as from ``clk_vec`` flops to ``clk_core`` flops in a
   partition.
@@ -899,23 +926,29 @@ compares every logged fail, flag and tag with what it drove, per channel and per
    * - Run
      - Covers
    * - ``workload``
-     - sustained sparse and dense traffic, the two throughput figures, one channel at 9 of 16
-       groups on every vector with the others idle, activity for power
+     - register reset values, the first-word latency at the drain port, sustained sparse and dense
+       traffic with the two throughput figures, one channel at 9 of 16 groups on every vector
+       with the others idle, activity for power
    * - ``cap``
-     - small caps and the maximum, the cap tag's contents, a word count of 4,096
+     - caps from 0 to 100 and the maximum, the cap tag's contents, a word count of 4,096, a
+       disabled channel's words counted nowhere
    * - ``overflow``
      - drops inside and at the end of a pattern, escapes decoded at the true vectors, flags in the
-       right pattern
+       right pattern, dropped-window counts in ``STATUS``
    * - ``registers``
-     - every register's reset value and access, reserved addresses, mask, counters, enables
-       changed mid-run, snapshot, arm and disarm
+     - every register's reset value and access, reserved addresses, mask, counters with
+       ``CLEAR_COUNTERS`` and saturation, ``RESTART`` of one channel while armed, arm while armed,
+       disarm in mid-traffic, enables changed mid-run, snapshot, accesses that meet a reset of
+       their slave's domain, an arm while a channel is in reset
    * - ``reset_each``
-     - each reset alone in mid-traffic, then re-arm, an access in the first cycle after each reset
+     - each reset alone in mid-traffic, then re-arm, an access in the first cycle after each
+       reset, vectors from the first ``clk_vec`` edge after ``rst_vecN_n``, ``rst_core_n`` with a
+       channel disabled
    * - ``reset_all``
-     - all resets together from a random state
+     - all resets together at their minimum length, from random traffic
    * - ``reset_min``
-     - each reset at its minimum length, alone and together, with its edges swept across every
-       cycle of a FIFO transfer and of a register handshake
+     - ``rst_core_n`` and ``rst_vec1_n`` at their minimum length in each cycle of a word's way to
+       the drain and of a register write, ``rst_ctl_n`` in each cycle of a register write
    * - ``random``
      - random traffic, masks, enables and caps, with random reset points
    * - ``review_r1``
@@ -926,7 +959,9 @@ compares every logged fail, flag and tag with what it drove, per channel and per
      - overflow at a pattern end, an empty last window, wholly dropped patterns and
        ``order_lost``
    * - ``review_drain_hold``
-     - ``drn_ready`` held low across 300 short patterns
+     - ``drn_ready`` held low across 300 short patterns, the fill page full
 
-Besides the bench, the project's own scripts run a scan shift simulation through every chain and a
-four-state simulation in which no control output is unknown after reset.
+The bench applies every reset at its minimum length, except where a run holds one longer on
+purpose (an access or an arm that waits for a reset to end). Besides the bench, the project's own
+scripts run a scan shift simulation through every chain and a four-state simulation in which no
+control output is unknown after reset.
