@@ -1,6 +1,7 @@
-    // REGISTER PORT Host side of the 4-phase handshake. Inputs change 2 ns after the rising clk_ctl edge and reg_ack is
-    // sampled at the falling edge. Between accesses the address and data lines carry noise, which the block must
-    // ignore. cut = the access met an rst_ctl_n assertion and was given up.
+    // REGISTER PORT
+    // Host side of the 4-phase handshake. Inputs change 2 ns after the rising clk_ctl edge and reg_ack is sampled at
+    // the falling edge. Between accesses the address and data lines carry noise, which the block must ignore. cut = the
+    // access met an rst_ctl_n assertion and was given up.
     task reg_access(input bit write, input logic [9:0] address, input logic [31:0] data, output logic [31:0] rdata,
                     output bit cut);
       int waited = 0;

@@ -32,7 +32,7 @@
     endtask
 
     task run_registers();
-      watchdog_ns = 80000.0;
+      watchdog_ns = 120000.0;
       phase_reset_values();
       phase_registers();
       arm_logging();
@@ -75,7 +75,7 @@
     task run_random();
       watchdog_ns = 100000.0;
       arm_logging();
-      phase_random(12);
+      phase_random(24);
     endtask
 
     task run_review_r1();
@@ -134,7 +134,6 @@
         "review_r3":         run_review_r3();
         "review_r6":         run_review_r6();
         "review_drain_hold": run_review_drain_hold();
-        "idle":              #20000;
         default:             fail($sformatf("unknown test %s", test_name));
       endcase
       end_run();

@@ -1,5 +1,6 @@
-  // CLOCKS clk_core and clk_ctl keep their periods. Each clk_vec starts at its own phase and, with +drift=1, its period
-  // wanders by up to 6 ps (0.6%) so that its phase slides against clk_core and the synchronizers see every alignment.
+  // CLOCKS
+  // clk_core and clk_ctl keep their periods. Each clk_vec starts at its own phase and, with +drift=1, its period wanders
+  // by up to 6 ps (0.6%) so that its phase slides against clk_core and the synchronizers see every alignment.
   initial begin
     #0.050;
     forever #0.400 clk_core = ~clk_core;
@@ -96,9 +97,14 @@
       if (!rst_core_n) begin
         if (core_low_edges >= 1 && drn_valid)
           bench.fail("drn_valid high while rst_core_n is asserted");
-      end else if (drn_valid && drn_ready) begin
-        bench.take_word(drn_data);
+      end else begin
+        if (offered && (!drn_valid || drn_data != offered_data))
+          bench.fail($sformatf("drain word %016h withdrawn before it was taken", offered_data));
+        if (drn_valid && drn_ready)
+          bench.take_word(drn_data);
       end
+      offered = rst_core_n && drn_valid && !drn_ready;
+      offered_data = drn_data;
     end
   end
 

@@ -7,7 +7,6 @@
   bit          started = 1'b0;               // first reset applied, outputs may be judged
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
   real         watchdog_ns = 100000.0;
-  bit          run_go = 1'b0;
 
   // Reset lengths and register timing
   localparam real VEC_RESET_NS = 16.0;
@@ -68,6 +67,7 @@
   localparam int K_STUCK   = 5;
   localparam int K_RANDOM  = 6;
   localparam int K_EVERY   = 7;           // every vector fails in 1 to 6 groups
+  localparam int K_HEAVY   = 8;           // each pin fails in 5 of 8 vectors, the stuck pin in all
 
   // Rising clk_vec edges after the release of rst_vecN_n: the first two ignore a vector, the third may take it or not,
   // and from the fourth on vectors are taken. The drivers keep the third cycle idle.
@@ -118,6 +118,8 @@
   longint      drained_words = 0;        // data and tag words since rst_core_n
   longint      drained_total = 0;
   int          core_low_edges = 0;
+  bit          offered = 1'b0;           // a drain word was offered and not taken
+  logic [63:0] offered_data = '0;
   int          ctl_low_edges = 0;
   real         last_word_time = 0.0;
   real         core_release_time = 0.0;

@@ -101,6 +101,10 @@
           value = groups_vector(16);
         K_STUCK:
           value[stuck_pin[ch]] = 1'b1;
+        K_HEAVY: begin
+          value = rand64() | rand64() & rand64();
+          value[stuck_pin[ch]] = 1'b1;
+        end
         K_EVERY:
           value = groups_vector(1 + below(6));
         K_RANDOM:

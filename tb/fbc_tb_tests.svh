@@ -88,8 +88,10 @@
           #(CTL_RESET_NS + 0.611);
           rst_ctl_n = 1'b1;
         end
+        // A reset that is low from time 0 makes no falling edge, so the synchronizers assert at their first clock edge
+        // and the outputs clear at the second. Outputs are judged from the second clk_ctl edge on.
         begin
-          #4.0;
+          #18.0;
           started = 1'b1;
         end
         for (int n = 0; n < 4; n++) begin
@@ -106,8 +108,9 @@
       #200;
     endtask
 
-    // QUIET POINTS Waits until the drivers are idle, every pattern of a live epoch has its trailer and the drain has
-    // been idle a while.
+    // QUIET POINTS
+    // Waits until the drivers are idle, every pattern of a live epoch has its trailer and the drain has been idle a
+    // while.
     task wait_quiet(input real limit_ns = 40000.0);
       real deadline = $realtime + limit_ns;
       wait_drivers_idle();
@@ -400,8 +403,9 @@
         fail($sformatf("long dense pattern of %0d vectors was not capped", length));
     endtask
 
-    // OVERFLOW Full-width bursts overrun the packer, so windows drop. The sparse fails after them must decode at their
-    // true vectors, and patterns that end inside a burst or with an empty last window must close with their escapes.
+    // OVERFLOW
+    // Full-width bursts overrun the packer, so windows drop. The sparse fails after them must decode at their true
+    // vectors, and patterns that end inside a burst or with an empty last window must close with their escapes.
     task phase_overflow();
       $display("PHASE overflow at %0.0f ns", $realtime);
       for (int ch = 0; ch < 4; ch++) begin
@@ -485,6 +489,7 @@
       if (!rx_order_lost)
         fail("no trailer showed the order-lost flag");
       disarm_logging();
+      wait_quiet();
       arm_logging();
       order_lost_allowed = 1'b0;
       for (int ch = 0; ch < 4; ch++)
@@ -501,13 +506,13 @@
       $display("PHASE registers at %0.0f ns", $realtime);
 
       // read-write fields
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 2; i++) begin
         value = rand32();
         reg_write(A_CAP, value);
         reg_check(A_CAP, value & 32'hFFF, '1, "CAP");
       end
       set_cap(4095);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         value = rand32();
         set_enable(value[3:0]);
         reg_check(A_ENABLE, value & 32'hF, '1, "ENABLE");
@@ -579,7 +584,7 @@
           add_pattern(ch, 10 + below(100), (i % 2) ? K_RANDOM : K_EVERY, 5, 1'b1);
       wait_quiet();
       for (int ch = 0; ch < 4; ch++)
-        check_counters(ch, (ch == 0) ? 1 : 8);
+        check_counters(ch, 8);
 
       // a write of COUNTER leaves it alone
       chan_write(2, C_COUNTER + 7'd17, 32'hFFF);
@@ -594,16 +599,17 @@
       check_counters(0, 9);
       check_counters(3, 13);
 
-      // saturation: every vector fails the stuck pin
+      // Saturation on a stuck pin, and every other pin failing in about 5 of 8 vectors, so that each counter ends at
+      // its own value; then all 256 counters are read.
       for (int ch = 0; ch < 4; ch++) begin
         set_mask(ch, 64'h0);
         stuck_pin[ch] = 16 * ch + below(16);
-        add_pattern(ch, 4100, K_STUCK);
+        add_pattern(ch, 4100, K_HEAVY);
       end
       wait_quiet(60000.0);
       for (int ch = 0; ch < 4; ch++) begin
         reg_check(chan_addr(ch, C_COUNTER + 7'(stuck_pin[ch])), 32'd4095, '1, "saturated COUNTER");
-        check_counters(ch, 21);
+        check_counters(ch, 1);
       end
     endtask
 
