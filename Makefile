@@ -4,7 +4,7 @@ SIGNOFF     ?= signoff
 FLOW        := $(MAKE) -f flow/Makefile.flow NUM_THREADS=$(NUM_THREADS)
 CI_OUT      := build/ci
 
-.PHONY: all model test-model channel top views bench mutants early check-floorplan ci clean
+.PHONY: all model test-model channel top bench mutants early check-floorplan check-scan ci clean
 
 all: top
 
@@ -41,9 +41,15 @@ check-floorplan: top
 	$(FLOW) DESIGN=fbc_top flow-test-check-floorplan-top
 	$(FLOW) DESIGN=fbc_top flow-check-floorplan-top
 
+check-scan: top
+	$(FLOW) DESIGN=fbc_channel flow-test-check-scan
+	$(FLOW) DESIGN=fbc_channel flow-check-scan
+	$(FLOW) DESIGN=fbc_top flow-test-check-scan
+	$(FLOW) DESIGN=fbc_top flow-check-scan
+
 ci: test-model mutants
 	$(FLOW) DESIGN=fbc_channel flow-ci
-	$(MAKE) early check-floorplan
+	$(MAKE) early check-floorplan check-scan
 
 clean:
 	rm -rf build/fbc_channel build/fbc_top $(CI_OUT)

@@ -35,7 +35,10 @@ proc read_constraints {} {
     puts [join $warnings "\n"]
     error "[llength $warnings] warnings in $::env(SDC_FILE)"
   }
+  check_constraints
+}
 
+proc check_constraints {} {
   # Both the functional and the scan clock reach every flop through the
   # clock muxes, since test_mode is left free, so multiple clocks are expected.
   tee -quiet -variable setup_log {

@@ -4,10 +4,12 @@ SYNTH_DRIVER   ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
 SYNTH_LOAD_FF  ?= 3.9
 
 # FLOORPLAN
-# The core is the cell area after the scan swap over the utilization, with
-# the plan's height-to-width ratio (89 by 63 um at the estimate).
+# The core is the cell area after the scan swap over the utilization. Its
+# height-to-width ratio is set by the top: a narrower partition shortens the
+# partition row, which sets the die width, so that the top's own area starts
+# at its 54% (about 60 by 122 um of core at the measured cell area).
 CORE_UTILIZATION     ?= 0.52
-CORE_ASPECT          ?= 1.413
+CORE_ASPECT          ?= 2.035
 CORE_MARGIN          ?= 1.08
 TAP_DISTANCE         ?= 25
 SCAN_EXCLUDE_MODULES ?= fbc_sync fbc_reset_sync
@@ -26,3 +28,6 @@ MAX_ROUTING_LAYER ?= M5
 MIN_CLOCK_LAYER   ?= M4
 CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.60
+
+# SCAN CHAINS
+SCAN_CHAINS ?= 0 1 2 3

@@ -85,6 +85,11 @@ CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.62
 PLACE_SETUP_REPAIR := 1
 
+# SCAN CHAINS
+# Chains 0 to 15 run through the partitions, from the top's ports straight
+# to their pins. The top stitches its own four.
+SCAN_CHAINS ?= 16 17 18 19
+
 # FLOORPLAN CHECK
 # The negative test damages the input three ways (a bank turned to R0, the
 # register request pin moved to the south edge, M8 as top routing layer)

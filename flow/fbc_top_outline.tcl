@@ -62,8 +62,11 @@ set core_height [expr {$rows * $row_height}]
 set width_step 0.432
 set partition_pitch [expr {$width_step * ceil(($partition_width + $::env(PARTITION_CHANNEL)) / $width_step - 1e-6)}]
 set partition_row [expr {3 * $partition_pitch + $partition_width + 2 * 2.0}]
-set core_width [expr {max($core_target / $core_height, $partition_row)}]
-set core_width [expr {$width_step * ceil($core_width / $width_step - 1e-6)}]
+# Where the area sets the width, it is rounded down, so that the top does
+# not start below its utilization. The partition row is rounded up.
+set area_width [expr {$width_step * floor($core_target / $core_height / $width_step + 1e-6)}]
+set row_width [expr {$width_step * ceil($partition_row / $width_step - 1e-6)}]
+set core_width [expr {max($area_width, $row_width)}]
 
 set die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

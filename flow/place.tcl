@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $design_dir/global_place.odb
+read_db $design_dir/scan.odb
 read_constraints
 set_parasitics_model
 set_dont_use $::env(DONT_USE_PLACE)

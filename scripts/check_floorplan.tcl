@@ -5,7 +5,7 @@
 set targets {
   fbc_channel {
     utilization 0.52
-    aspect 1.413
+    aspect 2.035
     top_layer M5
     supply_layer M5
     macro_orients {}

@@ -3,11 +3,16 @@
 
 # TARGETS
 # The top's own area (core less the partitions) starts at 54%. The placed
-# design may sit 2 points below that or 6 above, which leaves room for the
-# clock tree and hold repair.
+# design may not sit below that, and may sit 6 points above it, which
+# leaves room for the clock tree and hold repair.
 set utilization_planned 0.54
-set band_below 0.02
+set band_below 0.0
 set band_above 0.06
+# The die is about 2:1 only as far as the 54% start allows. With the
+# partitions at their measured area the row of four is narrowed until the
+# top's own area fits, which brings the die to about 1.6:1.
+set aspect_low 1.5
+set aspect_high 2.2
 set top_layer M7
 set supply_layer M9
 set south_strip 4.0
@@ -188,7 +193,8 @@ result [expr {$utilization >= $utilization_planned - $band_below && $utilization
   "utilization" [format "%.1f%% of the top's own area (%.0f um2), band %.0f%% to %.0f%%" [expr {100 * $utilization}] \
     [expr {$core_um2 - $partition_um2}] [expr {100 * ($utilization_planned - $band_below)}] [expr {100 * ($utilization_planned + $band_above)}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {$aspect >= 1.8 && $aspect <= 2.2}] "core aspect" [format "width/height %.2f, planned about 2" $aspect]
+result [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] "core aspect" \
+  [format "width/height %.2f, %.1f to %.1f allowed" $aspect $aspect_low $aspect_high]
 result [expr {[llength $outside] == 0}] "keep-out" "[llength $outside] cells outside the core [lrange $outside 0 4]"
 
 # PARTITION ROW

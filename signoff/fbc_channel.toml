@@ -94,3 +94,11 @@ reason = "held by the master while cfg_req is high, captured through a clock gat
 scheme = "reset"
 from = ["rst_vec_n", "rst_core_n"]
 reason = "raw asynchronous resets, each into its own fbc_reset_sync"
+
+# One lockup latch where a chain passes from one clock's flops to another's,
+# so that the shift path holds across the two trees. Its chain number follows
+# where the smaller domain's flops are placed.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between clock domains in a scan chain"

@@ -75,3 +75,11 @@ reason = "core register fields and read data, held while their request or acknow
 scheme = "reset"
 from = ["rst_core_n", "rst_ctl_n"]
 reason = "raw asynchronous resets into the top's own fbc_reset_sync"
+
+# One lockup latch where a chain passes from one clock's flops to another's,
+# so that the shift path holds across the two trees. Its chain number follows
+# where the smaller domain's flops are placed.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between clock domains in a scan chain"
