@@ -149,6 +149,7 @@ module fbc_merge (
   logic        arm_request;
   logic        disarm_request;
   logic        sync_request;
+  logic        arm_wait;
   logic        snapshot;
   logic [31:0] read_value;
   logic [1:0]  written_q;
@@ -177,6 +178,10 @@ module fbc_merge (
   // Address 0xF is not reachable from the register port. The register block
   // writes it in the last step of an arm write.
   assign sync_request = reg_write & (core_addr == 4'hF);
+  // An arm while ARMED is acknowledged only once its close has put the merge
+  // in ARMING, which may wait for directory or log room. An early acknowledge
+  // would let the sync request arrive while still ARMED, where it is dropped.
+  assign arm_wait = arm_request & armed;
 
   always_comb begin
     case (core_addr)
@@ -198,7 +203,7 @@ module fbc_merge (
       cap_value <= 12'hFFF;
       enable_value <= 4'hF;
     end else begin
-      if (access) begin
+      if (access && !arm_wait) begin
         core_ack <= 1'b1;
         core_rdata <= read_value;
       end else if (!req_sync) begin
