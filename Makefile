@@ -20,7 +20,7 @@ channel:
 	$(FLOW) DESIGN=fbc_channel flow-place
 
 top: channel
-	$(FLOW) DESIGN=fbc_top flow-place
+	$(FLOW) DESIGN=fbc_top flow-partition-views flow-place
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench:

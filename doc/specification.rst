@@ -680,79 +680,179 @@ Floorplan
 Sizes
 -----
 
-The outline follows from the utilization targets. A partition's core is its cell area over 0.52.
-The top's own area, which is the die core less the four partition footprints, is the top's cell and
-SRAM area over 0.54. The die is about 2:1. The figures below rest on the present estimates (about
-2,900 um² of cells per partition and 1,900 um² at the top) and the kit's SRAM outlines, and will be
-replaced by the first synthesis figures.
+The outline follows from the utilization targets. A partition's core is its cell area after the
+scan flop swap over 0.52. The top's own area, which is the die core less the four partition
+footprints, holds the top's cells and the SRAMs at 0.54. The flow works both outlines out again
+from the cell areas of every run. Core widths are multiples of 0.432 um (whole sites and whole M3
+and M5 tracks), core heights are whole rows of 0.270 um, and each die adds 1.08 um around its core.
 
-.. list-table:: Floorplan derivation (estimates)
+The top's core height is the column of the south strip, a partition, the band gap and the SRAM
+row. Its core width is the larger of what the top's own area needs and the partition row (four
+partitions, three channels of at least 6 um and 2 um at each end). The strip, the band gap and the
+SRAM row together are 48 um high and run over the whole width, so they make up most of the top's
+own area. A narrower, taller partition shortens the row by four widths and lengthens the column by
+one height, and the top's own area shrinks.
+
+At the first synthesis the partition had 3,738.6 um² of cells after the scan swap and the top
+2,275.9 um², against the plan's estimates of 2,900 um² and 1,900 um². With the plan's partition
+shape (core height over width 1.413) the partition came out at 73.872 × 102.600 um. Its row, not
+the area, then set the die width, and the top's own area started at 47.5% on a
+320.112 × 154.440 um die. We keep both utilization targets and change the partition's shape
+instead. Its core aspect is the least that starts the top at 54% or more, which is 2.035. The
+derivation below uses the cell areas of the placement at the partition aspect 2.035.
+
+.. list-table:: Floorplan derivation (placement at the partition aspect 2.035)
    :header-rows: 1
 
    * - Quantity
      - Arithmetic
      - Result
+   * - partition core area
+     - 3,758.7 / 0.52
+     - 7,228.3 um²
+   * - partition core width
+     - √(7,228.3 / 2.035) = 59.60, rounded up to 0.432 um
+     - 59.616 um
+   * - partition core height
+     - 7,228.3 / 59.616 = 121.25, rounded up to whole rows
+     - 121.500 um (450 rows)
+   * - partition footprint
+     - core + 2 × 1.08
+     - 61.776 × 123.660 um (7,639.2 um²)
    * - SRAM area
      - 8 × 16.72 × 42 + 2 × 8.36 × 42
-     - 6,320 um²
-   * - partition core
-     - 2,900 / 0.52
-     - 5,577 um²
+     - 6,320.2 um²
    * - top's own area
-     - (1,900 + 6,320) / 0.54
-     - 15,222 um²
-   * - die core
-     - 4 × 5,577 + 15,222, at 2:1
-     - 37,530 um², 274 × 137 um
-   * - partition height
-     - 137 − 44 (north band) − 4 (south strip)
-     - 89 um
-   * - partition width
-     - 5,577 / 89
-     - 63 um
+     - (2,276.6 + 6,320.2) / 0.54
+     - 15,920.0 um²
+   * - die core area
+     - 15,920.0 + 4 × 7,639.2
+     - 46,476.8 um²
+   * - column
+     - 4.05 (15 rows) + 123.660 + 2.0 + 42.0
+     - 171.710 um
+   * - top core height
+     - column rounded up to whole rows, with the SRAM row on an M4 track
+     - 171.720 um (636 rows)
+   * - partition pitch
+     - 61.776 + 6.0, rounded up to 0.432 um
+     - 67.824 um (channels 6.048 um)
    * - partition row
-     - 4 × 63 + 3 × 6
-     - 270 um, 2 um spare at each end
+     - 3 × 67.824 + 61.776 + 2 × 2.0 = 269.248, rounded up to 0.432 um
+     - 269.568 um
+   * - width for the area
+     - 46,476.8 / 171.720 = 270.65, rounded down to 0.432 um
+     - 270.432 um
+   * - top core, die
+     - the larger width, die = core + 2 × 1.08
+     - 270.432 × 171.720 um core, 272.592 × 173.880 um die (1.57:1)
+   * - top's own area
+     - 270.432 × 171.720 − 4 × 7,639.2
+     - 15,881.7 um²
    * - check
-     - (1,900 + 6,320) / (274 × 137 − 4 × 63 × 89)
-     - 54.4% top, 51.7% partition
+     - 8,596.8 / 15,881.7 and 3,758.7 / 7,243.3
+     - 54.1% top, 51.9% partition
 
-The north band is 44 um high, the 42 um macro height plus 2 um of top rows between the macros and
-the partitions. The channels between partitions are 6 um, well inside the limit of 12 um, which
-leaves room to widen them if the partitions grow. If synthesis moves the areas, we keep the band,
-the strip and the channels and solve again for the partition size and the die.
+The SRAM row is flush with the core top and must start on an M4 track (0.048 um). Rows and M4
+tracks meet every eight rows, so the top's core height moves in steps of 2.16 um. The width for the
+area is rounded down and the partition row up, so that rounding never starts the top below 54%.
+
+The requirements ask for a die of about 2:1. At the measured partition area this cannot be met
+together with the 54% start. A die near 2:1 comes only with a partition as wide as the plan's,
+whose row starts the top's own area at 46%, and every step toward 54% makes the die squarer. We
+keep the utilization targets and accept a die of 1.57:1.
+
+.. list-table:: Partition aspect against die aspect (cell areas of the placement at 2.035)
+   :header-rows: 1
+
+   * - Partition core aspect
+     - Partition footprint
+     - Die
+     - Die aspect
+     - Width set by
+     - Top's start
+   * - 1.413
+     - 73.872 × 103.140 um
+     - 320.112 × 156.600 um
+     - 2.04
+     - partition row
+     - 46.1%
+   * - 1.745
+     - 66.528 × 114.480 um
+     - 290.736 × 165.240 um
+     - 1.76
+     - partition row
+     - 51.8%
+   * - 1.895
+     - 63.936 × 119.340 um
+     - 280.368 × 169.560 um
+     - 1.65
+     - partition row
+     - 53.6%
+   * - 2.005
+     - 62.208 × 122.580 um
+     - 273.456 × 173.880 um
+     - 1.57
+     - partition row
+     - 53.4%
+   * - 2.035
+     - 61.776 × 123.660 um
+     - 272.592 × 173.880 um
+     - 1.57
+     - area
+     - 54.1%
+
+The outline at 2.035 sits close to three grid steps. The partition core width before rounding is
+59.599 um, 0.017 um short of 59.616 um, above which it takes the next site step. The column is
+0.010 um short of the top's core height, above which the core grows by a 2.16 um step. The width
+for the area is only 0.864 um above the partition row. The top therefore starts at 54% only while
+the partition's cell area stays between about 3,741 and 3,761 um² (−0.46% to +0.06%) and the top's
+own cell area falls by no more than about 100 um². Outside that window the partition row sets the
+width again, or the core grows by a height step, and within 1.5% of the present partition area the
+top starts as low as 52.6%. The partition's aspect must then be worked out again from the new cell
+areas.
 
 Placement
 ---------
 
-- The partitions sit in a row along the south edge, channel 0 at the west, above a 4 um strip of
-  top rows that holds the port buffers and the scan chain ends.
-- The SRAMs stand in one row flush with the north core edge. The kit's macros have their pins on
-  one long edge, so we place them in back-to-back pairs (R0 to the west, MY to the east) with
-  every pin edge facing a 6 um channel. From the west edge the order is ``dir0`` (MY, its back to
-  the edge), a channel, banks 0 and 1, a channel, banks 2 and 3, and a channel. East of the centre
-  the order is mirrored, with banks 4 to 7 and ``dir1`` (R0). Each channel serves the pin edges
-  that face it, and each half is 93.2 um wide.
-- The 6 um SRAM channels hold the bank input registers and the SRAM hold buffers.
-- The merge, channel buffers, write pipeline and drain fill the 75.5 um between the two halves,
-  above the boundary between channels 1 and 2. The drain output registers sit at the north edge of
-  that region, under the ``drn_*`` pins.
+- The partitions sit in a row along the south edge, channel 0 at the west, at
+  x = 3.456 + 67.824 × N um and y = 5.130 um. Below them a strip of 15 top rows (4.05 um) holds the
+  port buffers and the scan chain ends. The 6.048 um channels between partitions (the limit is
+  12 um) carry soft placement blockages, so they take buffers only. The row leaves 2.376 um spare
+  at the west end and 2.808 um at the east end.
+- The SRAMs stand in one row flush with the north core edge, from y = 130.800 um, which leaves a
+  band gap of 2.010 um above the partitions. The kit's macros have their pins on one long edge, so
+  we place them in back-to-back pairs (R0 to the west, MY to the east) with every pin edge facing
+  a 6 um channel. From the west edge the order is ``dir0`` (MY, its back to the edge), a channel,
+  banks 0 and 1, a channel, banks 2 and 3, and a channel. East of the centre the order is
+  mirrored, with banks 4 to 7 and ``dir1`` (R0). Each channel serves the pin edges that face it,
+  and each half is 93.3 um wide.
+- The 6 um SRAM channels hold the bank input registers and the SRAM hold buffers. Rows stop 0.5 um
+  short of every macro, so these channels and the band gap keep rows for them.
+- The merge, channel buffers, write pipeline and drain fill the 71.9 um between the two halves
+  (x = 94.352 to 166.224 um), above the channel between partitions 1 and 2. The drain output
+  registers sit at the north edge of that region, under the ``drn_*`` pins.
 - The register block and the top clock muxes sit in a 12 um strip at the east end of the band,
   beside the register port and the clock entry.
 
 Pins
 ----
 
-- Top: ``fvN_*``, ``clk_vecN``, ``rst_vecN_n`` and chains 4N to 4N+3 on the south edge under
-  partition N, in bit order. ``drn_*`` on the north edge at the centre. ``reg_*`` on the upper
-  part of the east edge, with ``test_mode``, ``scan_en`` and chains 16 to 19 below them.
-  ``clk_core``, ``clk_ctl``, ``scan_clk``, ``rst_core_n`` and ``rst_ctl_n`` at the northeast corner.
-- Partition: ``fv_*``, ``clk_vec``, ``rst_vec_n`` and the chain ends on the south edge, in bit
-  order and under the matching top pins. ``lw_*``, ``cfg_*``, ``clk_core``, ``rst_core_n``,
-  ``scan_clk``, ``test_mode`` and ``scan_en`` on the north edge, on the half nearer the die centre.
+- Top: ``fvN_*``, ``clk_vecN``, ``rst_vecN_n`` and chains 4N to 4N+3 on the south edge, each on
+  the M5 track nearest the partition pin that it meets, so that every one is a straight M5 wire
+  through the strip. ``drn_*`` on the north edge over the centre region, on M5. ``reg_*`` on the
+  east edge on M4, from the core top down, with ``test_mode``, ``scan_en`` and chains 16 to 19 2 um
+  below them. ``clk_core``, ``clk_ctl``, ``scan_clk``, ``rst_core_n`` and ``rst_ctl_n`` on the north
+  edge over the register strip, at the northeast corner.
+- Partition, all on M5: ``fv_fail`` across the south edge in bit order, with ``fv_valid``,
+  ``fv_pstart``, ``fv_pend``, ``clk_vec`` and ``rst_vec_n`` in its middle and the chain ends at its
+  corners (chains 0 and 1 at the west, 2 and 3 at the east). The north pins are packed at the
+  middle of the edge, ``lw_*`` first from the west, then ``clk_core``, ``rst_core_n``,
+  ``scan_clk``, ``test_mode`` and ``scan_en``, then ``cfg_*``.
 
-Partitions route on M1 to M5 and the top on M1 to M7. The top routes over the partitions and the
-SRAMs (whose obstructions stop at M4) on M6 and M7. M8 and M9 carry power only.
+Signals route on M2 to M5 in the partitions and on M2 to M7 at the top, and M1 holds the cell
+pins and rails. Clock nets use M4 and M5 at both levels. The top routes over the partitions and
+the SRAMs (whose obstructions stop at M4) on M6 and M7. M8 and M9 carry power only.
 
 Power grid
 ==========
@@ -760,8 +860,8 @@ Power grid
 The partition grid has M1 and M2 rails, with M3 and M5 straps. Its M5 straps are its power pins.
 The top has rails and M5 straps in its own rows, M6 and M7 straps over the whole die that land on
 the partitions' M5 pins and on the SRAMs' M4 supply stripes, and wide M8 and M9 straps. VDD and
-VSS bumps on M9 on a 40 um grid (7 columns by 3 rows over the die, the two nets alternating) are
-the sources for the drop analysis.
+VSS bumps on M9 on a 40 um grid (7 columns by 4 rows over the 272.6 × 173.9 um die, the two nets
+alternating) are the sources for the drop analysis.
 
 The static drop of the two levels adds up, so we share the 3% out by level. The top carries the
 SRAM current and the current of all four partitions from the bumps down to their pins, while a
@@ -822,7 +922,7 @@ target in reserve.
 clk_vec
 -------
 
-Each ``clk_vecN`` goes from its south pin through the 4 um strip straight into its partition. The
+Each ``clk_vecN`` goes from its south pin through the 4.05 um strip straight into its partition. The
 limit is 350 ps of insertion and 80 ps of skew. The top's share is the strip wire, at most 10 ps,
 so the partition gets 340 ps from its pin and all of the 80 ps skew. The estimated tree reaches
 about 320 ps.
@@ -848,7 +948,7 @@ against the die pin through the ``clk_core`` budget (section Clock trees). Minim
 delays are 0 ns.
 
 - ``fv_*``. The top gives 0.40 ns at its pin. Its port buffer in the strip (about 30 ps) and the
-  4 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
+  4.05 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
   0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register.
 - ``lw_word``, ``lw_fails``, ``lw_valid`` and ``lw_credit``. One ``clk_core`` cycle, less the
   24 ps of uncertainty, is 776 ps from flop to flop. The top gets 500 ps because its part holds
@@ -900,18 +1000,65 @@ and the top two (``clk_core``, ``clk_ctl``). The shift sign-off constraints fix 
 (``scan_en`` = 0) as well as the shift cycles. The flow repairs with one SDC that leaves both free,
 so that shift paths get hold repair and no clock gate is treated as blocking.
 
-- Full scan. Every flop except the ``fbc_sync`` and ``fbc_reset_sync`` flops is a scan flop
-  (``SDFH``, which has only QN, so a chain inverts at each flop).
-- Four chains per partition and four at the top, stitched by location. Chains 4N to 4N+3 belong to
-  partition N and chains 16 to 19 to the top. The first synthesis at depth 32 has 6,049 scan
-  flops per partition, so a chain is about 1,510 flops long, 6.0 us of shift at 250 MHz.
-- A lockup latch (``DLLx1_ASAP7_75t_R``, on the launching clock) is inserted wherever a chain
-  passes from one clock tree to another, such as from ``clk_vec`` flops to ``clk_core`` flops in a
-  partition.
+- Full scan. Every flop is a scan flop (``SDFH``) except those of ``fbc_sync`` and
+  ``fbc_reset_sync``. At the placement at the partition aspect 2.035 the partition has 6,051 scan
+  flops and leaves out the 32 flops of its ``fbc_sync`` instances, and the top has 3,032 and leaves
+  out 12.
 - Clock gates are placed per window slot group, FIFO entry, counter group, register group and
   channel buffer. Each is an ``fbc_clock_gate`` (``ICGx1_ASAP7_75t_R``) with its test enable on
   ``scan_en``.
-- ``scan_out`` is tied low in the RTL until the flow inserts the chains.
+- ``scan_out`` is tied low in the RTL. The flow removes the tie cell when it stitches the chains.
+
+We stitch the chains by location after global placement, four in each partition and four at the
+top. Chain k of partition N is the top's chain 4N + k, wired straight from the top's ports to the
+partition pins, and chains 16 to 19 are the top's own. The chain lengths of a level differ by one
+flop at most. Each chain takes a vertical strip of its core, west to east in chain order, and the
+largest clock domain of the level fills the strips. Every other domain goes whole into the chain
+whose strip holds most of its flops. Each level has two domains among its scan flops, so it
+changes domain once, behind one lockup latch. Each chain has a buffer at its ``scan_in`` and
+``scan_out`` ports.
+
+.. list-table:: Scan chains (placement at the partition aspect 2.035)
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops per chain
+     - Clock domains in shift order
+     - Lockup latch
+   * - ``fbc_channel``
+     - 0, 1, 3
+     - 1,513, 1,513, 1,512
+     - ``clk_vec``
+     - none
+   * - ``fbc_channel``
+     - 2
+     - 1,513
+     - ``clk_core`` (86 flops), then ``clk_vec`` (1,427)
+     - ``scan_lockup_2``
+   * - ``fbc_top``
+     - 16, 17, 18
+     - 758 each
+     - ``clk_core``
+     - none
+   * - ``fbc_top``
+     - 19
+     - 758
+     - ``clk_core`` (599 flops), then ``clk_ctl`` (159)
+     - ``scan_lockup_19``
+
+The lockup latch is a ``DLLx1_ASAP7_75t_L``, named after its chain and clocked from the leaf clock
+of the flop before it. It is open while its clock is low, so it holds the data for half a cycle
+across the skew between the two ``scan_clk`` trees. The faster clock's flops come first in the
+chain. ``SDFH`` keeps its scan input timing arc with ``scan_en`` low, so in ``func`` the hop after
+the latch is timed between the functional clocks, and launched from the faster clock it gets the
+longer setup relation (200 ps from ``clk_core`` to ``clk_vec``, 400 ps from ``clk_core`` to
+``clk_ctl``).
+
+Each flop passes the scan data on inverted, because ``SDFH`` has only QN. The latch and the port
+buffers do not invert, and the latch adds no shift cycle. A chain of L flops therefore shows at
+``scan_out`` the ``scan_in`` value of L shifts before, inverted when L is odd. A full load takes
+1,513 shifts, 6.05 us at 250 MHz.
 
 Verification
 ============

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at the slow corner
+with the implementation SDC and ideal clocks. Hold, global-route overflow and DRC are not
+judged before the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, ``FIFO_DEPTH`` 16
+     - ``fbc_channel``
+     - floorplan
+     -
+     -
+     - not run
+     - not routed
+     - not routed
+     - 3,180.6 um2 cells after scan swap
+     - `channel_first_synthesis.rst`_
+   * - First synthesis, ``FIFO_DEPTH`` 32
+     - ``fbc_channel``
+     - detailed placement
+     - clk_vec +88.0, clk_core +112.2
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 3,738.6 um2 cells after scan swap, core 71.712 x 100.440 um
+     - `channel_first_synthesis.rst`_
+   * - First top placement, chains not stitched
+     - ``fbc_top``
+     - detailed placement (scripts outside the repository)
+     - clk_core -0.4, clk_vec +476.8
+     - -0.4
+     - not run
+     - not routed
+     - not routed
+     - die 320.112 x 154.440 um, top's own area 48.8% placed
+     - `top_first_placement.rst`_
+   * - Stitched chains, partition aspect 2.035 (commit 2c8cdb0)
+     - ``fbc_channel``
+     - detailed placement
+     - clk_vec +94.3, clk_core +101.5
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - core 59.616 x 121.500 um, 52.4%
+     - `placement_stitched.rst`_
+   * - Stitched chains, partition aspect 2.035 (commit 2c8cdb0)
+     - ``fbc_top``
+     - detailed placement
+     - clk_core -2.4, clk_vec +452.2, clk_ctl +29.0
+     - -2.4
+     - not run
+     - not routed
+     - not routed
+     - die 272.592 x 173.880 um, top's own area 54.1%
+     - `placement_stitched.rst`_
+
+.. _channel_first_synthesis.rst: channel_first_synthesis.rst
+.. _top_first_placement.rst: top_first_placement.rst
+.. _placement_stitched.rst: placement_stitched.rst
