@@ -60,7 +60,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 4.0,
       "target_ns": 4.0
     }
   ],

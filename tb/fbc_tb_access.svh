@@ -11,7 +11,7 @@
       while (reg_busy)
         wait (!reg_busy);
       reg_busy = 1'b1;
-      while (!rst_ctl_n)
+      while (!rst_ctl_n && !test_mode)
         @(posedge clk_ctl);
       @(posedge clk_ctl);
       #2.0;
@@ -19,13 +19,14 @@
       reg_addr = address;
       reg_wdata = data;
       reg_req = 1'b1;
+      req_time = $realtime;
       reg_accesses++;
 
       // acknowledge
       while (!acked && !cut && waited < REG_TIMEOUT) begin
         @(negedge clk_ctl);
         waited++;
-        if (!rst_ctl_n)
+        if (!rst_ctl_n && !test_mode)
           cut = 1'b1;
         else if (reg_ack)
           acked = 1'b1;
@@ -45,10 +46,13 @@
       while (acked && !cut && waited < REG_TIMEOUT) begin
         @(negedge clk_ctl);
         waited++;
-        if (!rst_ctl_n)
+        if (!rst_ctl_n && !test_mode)
           cut = 1'b1;
         else if (!reg_ack)
           break;
+        else if (!write && reg_rdata != rdata)
+          fail($sformatf("register %03h: reg_rdata changed from %08h to %08h while reg_ack was high", address, rdata,
+                         reg_rdata));
       end
       if (acked && !cut && waited >= REG_TIMEOUT)
         fail($sformatf("register %03h: reg_ack stays high after reg_req fell", address));

@@ -39,8 +39,11 @@
       phase_counters();
       phase_arm_states();
       phase_channel_restart();
+      phase_arm_unsynced(2);
+      phase_arm_held(1400);
       phase_enable_toggle();
       phase_meeting();
+      phase_counter_reads(1600);
       check_perf();
     endtask
 
@@ -53,8 +56,7 @@
       phase_core_reset_alone(2);
       phase_core_reset_alone(-1);
       phase_ctl_reset_alone();
-      add_random_traffic(4, 60);
-      wait_quiet();
+      phase_test_mode();
     endtask
 
     task run_reset_all();
@@ -97,6 +99,7 @@
       arm_logging();
       phase_overflow_ends();
       run_case("r6_short");
+      phase_deep_folds(220);
       phase_order_lost(300);
       run_case("order_lost");
     endtask

@@ -39,6 +39,22 @@
     end
   end
 
+  // SCAN CLOCK
+  // Runs only in test-mode phases. Its rising edges fall 0.5 ns from every clk_ctl drive and sample point, since in
+  // test mode the register port is clocked by scan_clk while the host keeps its clk_ctl timing.
+  initial begin
+    forever begin
+      wait (scan_clk_on);
+      #(4.0 * $ceil(($realtime - 0.845) / 4.0) + 0.845 - $realtime);
+      while (scan_clk_on) begin
+        scan_clk = 1'b1;
+        #2.0;
+        scan_clk = 1'b0;
+        #2.0;
+      end
+    end
+  end
+
   // WATCHDOG
   initial begin
     do
@@ -95,7 +111,7 @@
   always @(negedge clk_core) begin
     if (started) begin
       if (!rst_core_n) begin
-        if (core_low_edges >= 1 && drn_valid)
+        if (core_low_edges >= 1 && drn_valid && !test_mode)
           bench.fail("drn_valid high while rst_core_n is asserted");
       end else begin
         if (offered && (!drn_valid || drn_data != offered_data))
@@ -113,7 +129,7 @@
     ctl_low_edges = rst_ctl_n ? 0 : ctl_low_edges + 1;
 
   always @(negedge clk_ctl)
-    if (started && !rst_ctl_n && ctl_low_edges >= 1 && reg_ack)
+    if (started && !rst_ctl_n && ctl_low_edges >= 1 && reg_ack && !test_mode)
       bench.fail("reg_ack high while rst_ctl_n is asserted");
 
   // MAIN

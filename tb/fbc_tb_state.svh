@@ -7,6 +7,7 @@
   bit          started = 1'b0;               // first reset applied, outputs may be judged
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
   real         watchdog_ns = 100000.0;
+  bit          scan_clk_on = 1'b0;
 
   // Reset lengths and register timing
   localparam real VEC_RESET_NS = 16.0;
@@ -84,6 +85,9 @@
   logic [63:0] mask [4];
   int unsigned pin_count [4][64];
   int          stuck_pin [4];
+  bit          count_log = 1'b0;         // keep the stuck pin's count against time
+  real         count_times [4][$];       // capture edge of each counted vector
+  int unsigned count_values [4][$];      // the pin's count after it
   bit          log_live = 1'b0;          // armed as far as the bench knows, and no reset since
   logic [3:0]  record_live = '0;         // channels whose new patterns the merge may still take
   int          epoch = 0;
@@ -152,6 +156,7 @@
   bit          reg_busy = 1'b0;
   longint      reg_accesses = 0;
   real         ack_time = 0.0;           // last reg_ack seen by the host
+  real         req_time = 0.0;           // last reg_req raised by the host
 
   // STATISTICS
   longint      logged_vectors [4];

@@ -37,6 +37,10 @@
       end
       masked = fv_fail[ch] & ~mask[ch];
       count_pins(ch, masked);
+      if (count_log && masked[stuck_pin[ch]]) begin
+        count_times[ch].push_back($realtime);
+        count_values[ch].push_back(pin_count[ch][stuck_pin[ch]]);
+      end
       taken_vectors[ch]++;
       if (open_pattern[ch] != null) begin
         open_pattern[ch].vectors.push_back(masked);

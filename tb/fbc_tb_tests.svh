@@ -285,6 +285,22 @@
       if (words[1] - words[0] < 2 * (cycles[1] - cycles[0]))
         fail($sformatf("dense workload wrote %0.4f words per clk_core cycle, below 2", dense_rate));
       wait_quiet();
+      check_shares(0.20);
+    endtask
+
+    // Round robin with one grant per channel and cycle gives every busy channel half a word per cycle, so four
+    // channels that all offer more than that share the pattern's words about evenly.
+    task check_shares(input real lowest);
+      int total = 0;
+      for (int ch = 0; ch < 4; ch++)
+        total += closed_channel_words[ch];
+      for (int ch = 0; ch < 4; ch++) begin
+        real share = real'(closed_channel_words[ch]) / real'((total == 0) ? 1 : total);
+        $display("merge share: channel %0d wrote %0d of %0d words (%0.3f)", ch, closed_channel_words[ch], total, share);
+        if (share < lowest)
+          fail($sformatf("channel %0d got %0d of %0d merged words, under a share of %0.2f", ch,
+                         closed_channel_words[ch], total, lowest));
+      end
     endtask
 
     // Flush timing. Windows with six failing vectors leave the packer two idle cycles, too few for a flush, so a
@@ -430,6 +446,44 @@
         add_pattern_parts(ch, K_FULL, 64, K_ZERO, 8);
       end
       wait_quiet();
+      for (int ch = 0; ch < 4; ch++)
+        check_channel_status(ch);
+    endtask
+
+    // Wholly dropped patterns behind a stalled FIFO. With drn_ready low the directory fills and the merge stops, so each
+    // channel's FIFO, ring and descriptor queue fill. Patterns of two windows that fail on every vector then find their
+    // ring slots held, so each queues an end-only entry until the queue is full, and every later end folds into the last
+    // entry, more than 128 of them but under the 255 that would lose the order. Released, every pattern must close with
+    // its words or with an empty stream under the channel's overflow flag.
+    task phase_deep_folds(input int count);
+      logic [31:0] data;
+      int tries = 0;
+      $display("PHASE folded pattern ends at %0.0f ns", $realtime);
+      wait_quiet();
+      drn_mode = READY_LOW;
+      for (int ch = 0; ch < 4; ch++)
+        for (int i = 0; i < 270; i++)
+          add_pattern(ch, 1, K_SPARSE);
+      wait_drivers_idle();
+      do begin
+        reg_read(A_STATUS, data);
+        tries++;
+      end while (!data[6] && tries < 100);
+      if (!data[6])
+        fail($sformatf("STATUS %08h: fill page not full after 270 patterns with drn_ready low", data));
+      #200;
+      for (int ch = 0; ch < 4; ch++)
+        for (int i = 0; i < count; i++)
+          add_pattern(ch, 16, K_STUCK);
+      wait_drivers_idle();
+      for (int ch = 0; ch < 4; ch++) begin
+        chan_read(ch, C_STATUS, data);
+        if (data[1] || !data[3])
+          fail($sformatf("channel %0d STATUS %08h after %0d patterns held back: overflow without order lost expected",
+                         ch, data, count));
+      end
+      drn_mode = READY_ALWAYS;
+      wait_quiet(60000.0);
       for (int ch = 0; ch < 4; ch++)
         check_channel_status(ch);
     endtask
@@ -613,6 +667,73 @@
       end
     endtask
 
+    // Counter reads while the pin fails on every vector. The channel returns the count at the access and holds it, and
+    // its acknowledge passes two clk_ctl synchronizer stages before reg_ack rises, so the value lies between the counts
+    // at reg_req rising and 10 ns before that reg_ack edge. Before that, group clocks without a count: pin 4g+k fails
+    // only in vector k of a three-vector pattern, so pin 4g+3 is clocked three times and never counts.
+    task phase_counter_reads(input int length);
+      logic [31:0] data;
+      int reads = 0;
+      $display("PHASE counter reads while counting at %0.0f ns", $realtime);
+      wait_quiet();
+      for (int ch = 0; ch < 4; ch++) begin
+        set_mask(ch, 64'h0);
+        chan_write(ch, C_CONTROL, 32'h2);
+        for (int p = 0; p < 64; p++)
+          pin_count[ch][p] = 0;
+        for (int k = 0; k < 3; k++) begin
+          item_t item;
+          item.valid = 1'b1;
+          item.pstart = (k == 0);
+          item.pend = (k == 2);
+          item.fail = {16{4'b0001 << k}};
+          drive_q[ch].push_back(item);
+        end
+      end
+      wait_quiet();
+      check_counters(0, 1);
+      for (int ch = 1; ch < 4; ch++)
+        check_counters(ch, 4);
+
+      // reads in flight
+      count_log = 1'b1;
+      for (int ch = 0; ch < 4; ch++) begin
+        stuck_pin[ch] = below(64);
+        count_times[ch].delete();
+        count_values[ch].delete();
+        add_pattern(ch, length, K_STUCK);
+      end
+      #200;
+      while (!drivers_idle()) begin
+        int ch = reads % 4;
+        int low;
+        int high;
+        chan_read(ch, C_COUNTER + 7'(stuck_pin[ch]), data);
+        low = count_before(ch, req_time);
+        high = count_before(ch, ack_time - 15.0);
+        if (verbose)
+          $display("counter read: channel %0d value %0d, bounds %0d to %0d", ch, data, low, high);
+        if (int'(data) < low || int'(data) > high)
+          fail($sformatf("channel %0d COUNTER[%0d] read %0d, expected %0d to %0d (counts at reg_req and 10 ns before reg_ack)",
+                         ch, stuck_pin[ch], data, low, high));
+        reads++;
+      end
+      count_log = 1'b0;
+      $display("counter reads: %0d taken while counting", reads);
+      wait_quiet();
+      for (int ch = 0; ch < 4; ch++)
+        reg_check(chan_addr(ch, C_COUNTER + 7'(stuck_pin[ch])), pin_count[ch][stuck_pin[ch]], '1, "COUNTER at rest");
+    endtask
+
+    // The stuck pin's count from vectors captured before a time.
+    function int count_before(int ch, real time_ns);
+      int value = (count_values[ch].size() == 0) ? 0 : count_values[ch][0] - 1;
+      foreach (count_times[ch][i])
+        if (count_times[ch][i] < time_ns)
+          value = count_values[ch][i];
+      return value;
+    endfunction
+
     // RESTART through one channel's CONTROL while armed: the merge sees that channel's restart marker and disarms.
     task phase_channel_restart();
       $display("PHASE channel restart at %0.0f ns", $realtime);
@@ -627,6 +748,67 @@
       arm_logging();
       add_patterns_all(3, 10, 60, K_RANDOM);
       wait_quiet();
+    endtask
+
+    // Pattern starts on one channel during an arm. Its words reach the merge after its RESTART and before the sync
+    // opens, so it never syncs: CONTROL reads arming after the acknowledge and keeps reading it, and nothing is logged.
+    // A disarm then goes straight to disarmed.
+    task phase_arm_unsynced(input int ch);
+      $display("PHASE arm with pattern starts on channel %0d at %0.0f ns", ch, $realtime);
+      wait_quiet();
+      disarm_logging();
+      wait_quiet();
+      finish_epoch();
+      rx_allow = 1'b0;
+      for (int i = 0; i < 600; i++)
+        add_pattern(ch, 1, K_STUCK);
+      wait_vec_cycles(ch, 20);
+      reg_write(A_CONTROL, 32'h1);
+      reg_check(A_CONTROL, 32'h2, '1, "CONTROL after an arm met pattern starts");
+      wait_drivers_idle();
+      #300;
+      reg_check(A_CONTROL, 32'h2, '1, "CONTROL with a channel that never synced");
+      reg_check(A_STATUS, 32'h0000_002F, 32'h0000_007F, "STATUS with a channel that never synced");
+      reg_write(A_CONTROL, 32'h0);
+      reg_check(A_CONTROL, 32'h0, '1, "CONTROL after a disarm in arming");
+      wait_quiet();
+      arm_logging();
+      add_patterns_all(3, 1, 40, K_RANDOM);
+      wait_quiet();
+      check_top_status();
+    endtask
+
+    // An arm written while armed, whose close waits for log room: drn_ready is low and a dense pattern has filled the
+    // log memory. reg_ack waits for the close, which follows the release of drn_ready. Logging is then armed, and the
+    // patterns after it are logged whole.
+    task phase_arm_held(input int length);
+      real release_time = 0.0;
+      $display("PHASE arm while the close waits for log room at %0.0f ns", $realtime);
+      wait_quiet();
+      drn_mode = READY_LOW;
+      for (int ch = 0; ch < 4; ch++)
+        add_pattern(ch, length, K_DENSE);
+      wait_drivers_idle();
+      #500;
+      end_epoch_by(-1);
+      finish_epoch();
+      fork
+        reg_write(A_CONTROL, 32'h1);
+        begin
+          #1000;
+          release_time = $realtime;
+          drn_mode = READY_ALWAYS;
+        end
+      join
+      if (ack_time < release_time)
+        fail($sformatf("arm acknowledged at %0.3f ns, before drn_ready rose at %0.3f ns to make room for its close",
+                       ack_time, release_time));
+      wait_quiet();
+      start_epoch();
+      reg_check(A_CONTROL, 32'h1, '1, "CONTROL after an arm whose close waited");
+      add_patterns_all(3, 1, 40, K_RANDOM);
+      wait_quiet();
+      check_top_status();
     endtask
 
     // Top STATUS and PATTERNS at a quiet point of a live epoch.
@@ -871,6 +1053,70 @@
       wait_quiet();
       if (!log_live)
         fail("bench: logging not live after rst_ctl_n");
+    endtask
+
+    // Test mode with scan_en low, where scan_clk clocks every domain and the reset synchronizers hold their outputs
+    // inactive. With every reset pin asserted, accesses must complete and no register may be cleared. Leaving test
+    // mode with the pins still asserted then resets the block.
+    task phase_test_mode();
+      logic [31:0] value = rand32();
+      logic [31:0] other = rand32();
+      int cap = 1 + below(4000);
+      int cap_later = 1 + below(4000);
+      $display("PHASE test mode at %0.0f ns", $realtime);
+      wait_quiet();
+      if (log_live) begin
+        disarm_logging();
+        wait_quiet();
+      end
+      set_cap(cap);
+      set_mask(0, {~value, value});
+      drn_mode = READY_LOW;
+
+      // enter test mode, then assert every reset
+      scan_clk_on = 1'b1;
+      #20;
+      test_mode = 1'b1;
+      #20;
+      rst_core_n = 1'b0;
+      rst_ctl_n = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        set_vec_reset(n, 1'b0);
+        end_epoch_by(n);
+      end
+      end_epoch_core();
+      #100;
+      reg_check(A_CAP, 32'(cap), '1, "CAP in test mode with every reset asserted");
+      reg_check(chan_addr(0, C_MASK_LO), value, '1, "MASK_LO in test mode with every reset asserted");
+      reg_check(chan_addr(0, C_MASK_HI), ~value, '1, "MASK_HI in test mode with every reset asserted");
+      reg_write(A_CAP, 32'(cap_later));
+      chan_write(3, C_MASK_HI, other);
+      reg_check(A_CAP, 32'(cap_later), '1, "CAP written in test mode");
+      reg_check(chan_addr(3, C_MASK_HI), other, '1, "MASK_HI written in test mode");
+      reg_check(A_ID, ID_VALUE, '1, "ID in test mode");
+
+      // leave test mode with the resets still asserted
+      test_mode = 1'b0;
+      #20;
+      scan_clk_on = 1'b0;
+      #(CTL_RESET_NS);
+      drained_words = 0;
+      rst_core_n = 1'b1;
+      core_release_time = $realtime;
+      rst_ctl_n = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        set_vec_reset(n, 1'b1);
+        mask[n] = '0;
+      end
+      reg_check(A_CAP, 32'hFFF, '1, "CAP after leaving test mode");
+      reg_check(chan_addr(0, C_MASK_LO), 32'h0, '1, "MASK_LO after leaving test mode");
+      reg_check(chan_addr(3, C_MASK_HI), 32'h0, '1, "MASK_HI after leaving test mode");
+      drn_mode = READY_ALWAYS;
+      wait_quiet();
+      check_perf();
+      arm_logging();
+      add_random_traffic(3, 60);
+      wait_quiet();
     endtask
 
     // rst_ctl_n in each clk_ctl cycle of a channel write and of a top write: the write lands or not, and the next
