@@ -21,8 +21,8 @@ estimate ahead of the clock trees and routing.
 |---|---|---|
 | Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | bench `+test=workload` |
 | Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | bench `+test=workload` |
-| Partition about 24,000 cells | 22,484 synthesized (`FIFO_DEPTH` 32) | `runs/channel_first_synthesis.rst` |
-| Top about 16,000 cells | 15,650 synthesized, 15,917 after the scan swap | `runs/placement_stitched.rst` |
+| Partition about 24,000 cells | 22,688 synthesized (`FIFO_DEPTH` 32, chosen in `runs/channel_first_synthesis.rst`) | `runs/placement_stitched.rst` |
+| Top about 16,000 cells | 15,917 synthesized, besides the SRAMs and partitions | `runs/placement_stitched.rst` |
 | Partition starting utilization 52% | 52.4% (cells and taps), core 59.616 x 121.500 um | `runs/placement_stitched.rst` |
 | Top starting utilization 54% | 54.1% of the top's own area | `runs/placement_stitched.rst` |
 | Top about 2:1 | 1.57:1, die 272.592 x 173.880 um (missed, see Status) | `runs/placement_stitched.rst` |
@@ -30,7 +30,8 @@ estimate ahead of the clock trees and routing.
 | clk_vec at 1.0 GHz, placed WNS no worse than -50 ps | partition +94.3 ps, top +452.2 ps | `runs/placement_stitched.rst` |
 | clk_core at 1.25 GHz, placed WNS no worse than -40 ps | partition +101.5 ps, top -2.4 ps | `runs/placement_stitched.rst` |
 | SLVT at most 35% of cells | partition 2.6%, top 1.6% (placed) | `runs/placement_stitched.rst` |
-| Mutants: 26 of 30 and 14 of 20 caught | passed at both levels | CI, `signoff --only mutants` |
+| Mutants: 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20, partition 29 of 30 and 20 of 20 | `runs/mutants.rst` |
+| Coverage: 90% of lines and branches | partition passed (not yet a CI bar) | whole `signoff run` of the partition, commit 573592e |
 | Setup and hold in both modes at every corner, insertion delay, skew, hold buffers under 8%, IR drop under 3%, DRC, LVS | not run yet: no clock tree or routing | |
 
 ## Status
