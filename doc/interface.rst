@@ -175,7 +175,9 @@ Partition ports
 
 Every partition port is registered inside the partition. An input goes into a flop first, and an
 output comes straight from a flop. ``scan_out`` is tied low in the RTL until the chains are
-inserted.
+inserted. After scan insertion each ``scan_out`` bit is driven from the last flop of its chain
+through a port buffer. The chains of partition N pass through the top's scan ports as chains 4N to
+4N+3, and chains 16 to 19 are the top's own.
 
 .. list-table:: ``fbc_channel`` ports
    :header-rows: 1

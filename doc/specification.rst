@@ -1074,23 +1074,38 @@ compares every logged fail, flag and tag with what it drove, per channel and per
      - Covers
    * - ``workload``
      - register reset values, the first-word latency at the drain port, sustained sparse and dense
-       traffic with the two throughput figures, one channel at 9 of 16 groups on every vector
-       with the others idle, activity for power
+       traffic with the two throughput figures, each channel's share of a dense pattern's words
+       (at least 0.20, 0.25 measured), the flush after three idle cycles, one channel at 9 of 16
+       groups on every vector while the others send patterns without fails, activity for power
    * - ``cap``
      - caps from 0 to 100 and the maximum, the cap tag's contents, a word count of 4,096, a
        disabled channel's words counted nowhere
    * - ``overflow``
      - drops inside and at the end of a pattern, escapes decoded at the true vectors, flags in the
-       right pattern, dropped-window counts in ``STATUS``
+       right pattern, dropped-window counts in ``STATUS``, one channel at 9 of 16 groups with no
+       drop
    * - ``registers``
-     - every register's reset value and access, reserved addresses, mask, counters with
-       ``CLEAR_COUNTERS`` and saturation, ``RESTART`` of one channel while armed, arm while armed,
-       disarm in mid-traffic, enables changed mid-run, snapshot, accesses that meet a reset of
-       their slave's domain, an arm while a channel is in reset
+     - - every register's reset value and access, reserved addresses, mask, snapshot
+       - counters with ``CLEAR_COUNTERS`` and saturation, and after every pin group is clocked
+         with one of its pins never failing, all 64 counters of one channel read
+       - counters read while they count, each value between the count at ``reg_req`` and the
+         count 10 ns before ``reg_ack``
+       - ``RESTART`` of one channel while armed, arm while armed, disarm in mid-traffic, enables
+         changed mid-run
+       - an arm while one channel starts patterns, after which ``CONTROL`` keeps reading arming
+         and nothing is logged, and a disarm goes straight to disarmed
+       - an arm while armed with ``drn_ready`` held low until the log memory is full, whose
+         ``reg_ack`` comes only after ``drn_ready`` is released, after which logging is armed and
+         later patterns are logged whole
+       - accesses that meet a reset of their slave's domain, an arm while a channel is in reset
    * - ``reset_each``
-     - each reset alone in mid-traffic, then re-arm, an access in the first cycle after each
-       reset, vectors from the first ``clk_vec`` edge after ``rst_vecN_n``, ``rst_core_n`` with a
-       channel disabled
+     - - each reset alone in mid-traffic, then re-arm, an access in the first cycle after each
+         reset
+       - vectors from the first ``clk_vec`` edge after ``rst_vecN_n``, ``rst_core_n`` with a
+         channel disabled
+       - test mode (``test_mode`` = 1, ``scan_en`` = 0, ``scan_clk`` at 4 ns) with every reset pin
+         held low, in which register accesses complete and written values stay
+       - leaving test mode with the resets still low, which resets the block
    * - ``reset_all``
      - all resets together at their minimum length, from random traffic
    * - ``reset_min``
@@ -1103,12 +1118,14 @@ compares every logged fail, flag and tag with what it drove, per channel and per
    * - ``review_r3``
      - a stuck pin with pattern lengths 8k+1 to 8k+7
    * - ``review_r6``
-     - overflow at a pattern end, an empty last window, wholly dropped patterns and
-       ``order_lost``
+     - overflow at a pattern end, an empty last window, about 200 pattern ends folded into one
+       descriptor queue entry behind a stalled FIFO with the directory full, wholly dropped
+       patterns and ``order_lost``
    * - ``review_drain_hold``
      - ``drn_ready`` held low across 300 short patterns, the fill page full
 
 The bench applies every reset at its minimum length, except where a run holds one longer on
-purpose (an access or an arm that waits for a reset to end). Besides the bench, the project's own
-scripts run a scan shift simulation through every chain and a four-state simulation in which no
-control output is unknown after reset.
+purpose (an access or an arm that waits for a reset to end, and test mode). On every read, in
+every run, it also checks that ``reg_rdata`` holds while ``reg_ack`` is high. Besides the bench,
+the project's own scripts run a scan shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset.
