@@ -44,16 +44,34 @@ placed timing within its goals.
 
 Open:
 
-- The design is not signed off. Clock trees, routing, GDS, the hand-off views and the full
-  `signoff` runs are the next milestone; until then no sign-off group beyond lock, design,
-  bench, mutants and `--early` has been run.
-- The top is 1.57:1, not about 2:1. At the measured partition area (3,739 um2 of cells after
-  the scan swap, against the plan's estimate of 2,900) a 2:1 die leaves the top's own area at
-  47.5%, under its 54% target. The utilization targets are held, and the partition is made
-  taller; the specification's Floorplan section gives the arithmetic.
+- The design is not signed off. The flow stops at detailed placement: clock trees, routing,
+  GDS and the hand-off views come next. A whole `signoff` run of each level (commit 573592e
+  for the partition, 74fa439 for the top) passes lock, design, bench, coverage, mutants, size
+  and goals, and every other check is open in `signoff/pending` because it needs the routed
+  layout.
+- The top is 1.57:1, not about 2:1. The partition came out at 3,759 um2 of cells after the scan
+  swap, against the plan's estimate of 2,900. At the plan's partition aspect the die was 2.09:1
+  and the top's own area started at 47.5%, under its 54% target
+  (`runs/top_first_placement.rst`). The utilization targets are held and the partition is made
+  taller, which gives 1.57:1; the specification's Floorplan section gives the arithmetic.
 - Placed timing of the top's clk_core is -2.4 ps on the merge's one-cycle grant path, within
   the placement goal of -40 ps but not yet met.
 - `signoff/pending` lists what is open for sign-off.
+
+Known weaknesses:
+
+- The top's 54% start holds only while the partition's cell area stays within about -0.5% to
+  +0.06% of today's; a larger RTL change needs the partition aspect worked out again. The top
+  floorplan check holds the placed utilization (54% to 60%), not the starting one.
+- The 24-cycle first-word latency is a partition-internal figure. The bench sees only the
+  drain port and checks a 32 ns end-to-end bound there, in one phase with the block idle.
+- Arming assumes the tester sends no pattern start between the CONTROL write and its
+  acknowledge; the hardware cannot detect a channel that starts one pattern apart.
+- Two mutants survive without a port-level test (`runs/mutants.rst`): a round-robin pointer
+  bit whose only effect is the order between channels, which the interface leaves free, and an
+  equivalent mutant that the tool could not prove.
+- The bench holds a cap tag's suppressed word count only to a lower bound, and its fail sum
+  exactly only when no channel of the pattern overflowed.
 
 ## Building and testing
 
