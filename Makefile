@@ -20,7 +20,7 @@ channel:
 	$(FLOW) DESIGN=fbc_channel flow-place
 
 top: channel
-	$(FLOW) DESIGN=fbc_top flow-partition-views flow-place
+	$(FLOW) DESIGN=fbc_top flow-place flow-partition-views
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench:
