@@ -530,8 +530,12 @@ Crossings
 Each bound is the smaller of the two periods, because a pointer or request can change once per
 source cycle. In ``func`` each crossing carries ``set_max_delay -ignore_clock_latency`` with a
 hold false path. In ``shift`` the exceptions are absent and every crossing is a timed path of
-``scan_clk``. There are no clock groups and no blanket false paths. ``fbc_sync`` flops have no
-reset and are kept out of the scan chains.
+``scan_clk``. The sign-off constraints of both modes have no clock groups and no blanket false
+paths. Only the flow's implementation constraints, which leave ``test_mode`` free so that both
+modes are repaired at once, make the functional clocks and ``scan_clk`` logically exclusive:
+both reach every flop through the clock muxes but are never live together, and without the
+groups the flow would repair hold between the two source trees on every path. ``fbc_sync``
+flops have no reset and are kept out of the scan chains.
 
 Resets
 ======
