@@ -5,9 +5,21 @@ set reports $::env(REPORT_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # LIBRARIES
+# Stages from the clock tree on set CORNERS (slow fast) and load the fast
+# Liberty as a corner of its own for hold repair. Macros have one view, which
+# serves both corners.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc read_physical_libraries {} {
@@ -166,7 +178,9 @@ proc report_cell_usage {file} {
   close $channel
 }
 
-proc report_clock_slack {file} {
+# With several corners loaded, name one to report it alone.
+proc report_clock_slack {file {delay max} {corner ""}} {
+  set scenes [expr {$corner eq "" ? {} : [list -scenes $corner]}]
   set channel [open $file w]
   puts $channel [format "%-12s %10s %10s %10s" clock wns_ps tns_ps failing]
   foreach clock [all_clocks] {
@@ -174,7 +188,7 @@ proc report_clock_slack {file} {
     set worst ""
     set total 0.0
     set failing 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 \
+    foreach path [find_timing_paths -path_delay $delay {*}$scenes -group_path_count 1000000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint -to [get_clocks $name]] {
       set slack [$path slack]
       if {$worst eq "" || $slack < $worst} {
@@ -192,6 +206,31 @@ proc report_clock_slack {file} {
         [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $failing]
     }
   }
+  close $channel
+}
+
+# Insertion delay and skew of each clock at one corner, from the earliest
+# and latest sink. The derated figures come first. The nominal ones are
+# taken with the derates reset, so this report comes last in a stage.
+proc report_clock_tree {file corner} {
+  set rows {}
+  foreach derate {derated nominal} {
+    if {$derate eq "nominal"} {
+      unset_timing_derate
+    }
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      tee -quiet -variable latency_log [list report_clock_latency -clocks $name -scenes $corner -digits 1]
+      if {![regexp -line {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $latency_log -> early late]} {
+        error "no clock latency for $name at $corner"
+      }
+      lappend rows [format "%-12s %-8s %12.1f %12.1f %10.1f" $name $derate $early $late [expr {$late - $early}]]
+    }
+  }
+  set channel [open $file w]
+  puts $channel "corner $corner, rising edge, register clock pins"
+  puts $channel [format "%-12s %-8s %12s %12s %10s" clock delays earliest_ps latest_ps skew_ps]
+  puts $channel [join $rows "\n"]
   close $channel
 }
 

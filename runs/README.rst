@@ -69,6 +69,18 @@ judged before the clock tree and routing, which no run has reached yet.
      - die 272.592 x 173.880 um, top's own area 54.1%
      - `placement_stitched.rst`_
 
+   * - Clock tree and global route trial (partition)
+     - ``fbc_channel``
+     - global route (detailed route stopped)
+     - clk_vec -3.3, clk_core +58.8
+     - -3.3
+     - FF clk_vec -17.9 / -380
+     - none
+     - not judged
+     - hold buffers 5.9% after the tree
+     - `channel_cts_global_route.rst`_
+
 .. _channel_first_synthesis.rst: channel_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _placement_stitched.rst: placement_stitched.rst
+.. _channel_cts_global_route.rst: channel_cts_global_route.rst

@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $design_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_dont_use $::env(DONT_USE_PLACE)
+
+# GLOBAL ROUTING
+# Without -allow_congestion the router stops on any overflow left after its
+# congestion iterations.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
+pin_access
+tee -quiet -file $reports/global_route_congestion.txt {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+}
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  report_clock_slack $reports/global_route_before_repair_slack_$corner.txt max $corner
+  report_clock_slack $reports/global_route_before_repair_hold_$corner.txt min $corner
+}
+
+# REPAIR ON ROUTED WIRES
+# Repairs move cells, so the touched nets are routed again incrementally.
+global_route -start_incremental
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+tee -quiet -file $reports/global_route_incremental.txt { global_route -end_incremental -verbose }
+
+# CHECKS
+check_supply_pins
+check_macros
+
+# REPORTS
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  report_clock_slack $reports/global_route_slack_$corner.txt max $corner
+  report_clock_slack $reports/global_route_hold_$corner.txt min $corner
+}
+report_path_summary $reports/global_route_paths.txt
+report_cell_usage $reports/global_route_cells.txt
+tee -quiet -file $reports/global_route_timing.txt {
+  report_checks -path_delay min_max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1
+}
+tee -quiet -file $reports/global_route_electrical.txt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts [exec cat $reports/global_route_slack_slow.txt $reports/global_route_hold_slow.txt \
+  $reports/global_route_slack_fast.txt $reports/global_route_hold_fast.txt $reports/global_route_cells.txt]
+
+write_checkpoint grouted
+
+report_clock_tree $reports/global_route_clocks.txt slow
+puts [exec cat $reports/global_route_clocks.txt]
