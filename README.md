@@ -44,8 +44,10 @@ placed timing within its goals.
 
 Open:
 
-- The design is not signed off. The flow stops at detailed placement: clock trees, routing,
-  GDS and the hand-off views come next. A whole `signoff` run of each level (commit 573592e
+- The design is not signed off. The flow in CI stops at detailed placement. A first trial of
+  the partition's clock tree and global routing (`runs/channel_cts_global_route.rst`) has no
+  route overflow and 5.9% hold buffers, but misses the partition's clk_core insertion share
+  and FF hold after the reroute; detailed routing, GDS and the hand-off views come next. A whole `signoff` run of each level (commit 573592e
   for the partition, 74fa439 for the top) passes lock, design, bench, coverage, mutants, size
   and goals, and every other check is open in `signoff/pending` because it needs the routed
   layout.
