@@ -31,3 +31,7 @@ set_false_path -hold -from [get_clocks $core_clock] -to [get_pins "${channel}u_f
 set_max_delay 800 -ignore_clock_latency -from [get_cells ${channel}u_fifo/g_entry*.entry*] -to [get_clocks $core_clock]
 # Qualified data: no hold relation between the clocks.
 set_false_path -hold -from [get_cells ${channel}u_fifo/g_entry*.entry*] -to [get_clocks $core_clock]
+
+# SCAN LOCKUP
+set lockup_cells ${channel}scan_lockup_*
+source $constraints/fbc_scan_lockup.sdc

@@ -6,7 +6,7 @@ set constraints [file dirname [info script]]
 # timed by its view, and the crossings name its pins.
 set masters [get_cells {u_regs/cfg_req* u_regs/cfg_we* u_regs/cfg_addr* u_regs/cfg_wdata*}]
 foreach index {0 1 2 3} {
-  set block [get_cells -quiet -filter "ref_name == fbc_channel" u_channel$index]
+  set block [get_cells -quiet -filter "ref_name == fbc_channel && is_hierarchical == 0" u_channel$index]
   if {[llength $block] > 0} {
     set request_path [list -from [get_clocks clk_ctl] -to [get_pins -of_objects $block -filter "name =~ cfg_* && direction == input"]]
     set reply_path [list -through [get_pins -of_objects $block -filter "name =~ cfg_* && direction == output"]]
@@ -45,3 +45,7 @@ set answers [get_cells {u_merge/core_ack* u_merge/core_rdata*}]
 set_max_delay 800 -ignore_clock_latency -from $answers -to [get_clocks clk_ctl]
 # Synchronized and qualified: no hold relation between the clocks.
 set_false_path -hold -from $answers -to [get_clocks clk_ctl]
+
+# SCAN LOCKUP
+set lockup_cells scan_lockup_*
+source $constraints/fbc_scan_lockup.sdc

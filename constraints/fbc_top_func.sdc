@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # HARDENED PARTITIONS
 # The timing view of a hardened partition holds the arcs of both modes, and
 # an arc from a pin that takes no clock leaves its endpoint unconstrained.
-set partitions [get_cells -quiet -filter "ref_name == fbc_channel" u_channel?]
+set partitions [get_cells -quiet -filter "ref_name == fbc_channel && is_hierarchical == 0" u_channel?]
 if {[llength $partitions] > 0} {
   # The views' scan_clk pins get scan_clk so that their arcs have a clock.
   # The arcs are disabled below, and the clock reaches nothing else.

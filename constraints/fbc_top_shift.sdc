@@ -3,7 +3,7 @@ set constraints [file dirname [info script]]
 # HARDENED PARTITIONS
 # The timing view of a hardened partition holds the arcs of both modes, and
 # an arc from a pin that takes no clock leaves its endpoint unconstrained.
-set partitions [get_cells -quiet -filter "ref_name == fbc_channel" u_channel?]
+set partitions [get_cells -quiet -filter "ref_name == fbc_channel && is_hierarchical == 0" u_channel?]
 set stopped_pins [get_pins -quiet -of_objects $partitions -filter "name == clk_vec || name == clk_core"]
 
 # CLOCKS
