@@ -10,36 +10,51 @@ SRAM_LIBS        := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sr
 SYNTH_MACRO_LIBS := $(SRAM_LIBS)
 
 # PARTITION VIEWS
-# Abstract and timing views of the placed channel. Each corner's view is
-# written in a session of its own, and from the SDC without the port
-# drivers, because write_timing_model would count the driver into every arc.
+# Abstract and timing views of the routed channel, with its extracted
+# parasitics and propagated clocks. Each corner's view is written in a
+# session of its own, and from the SDC without the port drivers, because
+# write_timing_model would count the driver into every arc. CI, which only
+# places the channel, sets PARTITION_STAGE=placed: the views then take
+# estimated parasitics and no clock insertion, like the top's ideal clocks.
 PARTITION         := fbc_channel
-PARTITION_ODB     ?= $(BUILD_ROOT)/$(PARTITION)/placed.odb
+PARTITION_STAGE   ?= final
+ifeq ($(filter final placed,$(PARTITION_STAGE)),)
+$(error PARTITION_STAGE must be final or placed)
+endif
+PARTITION_ODB     ?= $(BUILD_ROOT)/$(PARTITION)/$(PARTITION_STAGE).odb
+PARTITION_SPEF    ?= $(if $(filter final,$(PARTITION_STAGE)),$(BUILD_ROOT)/$(PARTITION)/final.spef)
+PARTITION_GDS     := $(BUILD_ROOT)/$(PARTITION)/final.gds
 PARTITION_SDC     ?= constraints/$(PARTITION)_impl.sdc
 PARTITION_VIEWS   := $(BUILD_ROOT)/fbc_top/partition
+PARTITION_STAMPS  := $(BUILD_ROOT)/fbc_top/stamps
 PARTITION_CORNERS := slow typical fast
 PARTITION_LEF     := $(PARTITION_VIEWS)/$(PARTITION).lef
-# The placed partition has no clock tree yet, so its views get no clock
-# insertion, like the top's ideal clocks at placement.
-PARTITION_IDEAL_CLOCKS ?= 1
+
+PARTITION_SDC_INPUTS := $(wildcard $(dir $(PARTITION_SDC))*.sdc)
+PARTITION_SETTINGS    = PARTITION_STAGE=$(PARTITION_STAGE) PARTITION_SDC=$(PARTITION_SDC)
+PARTITION_ENV         = PARTITION=$(PARTITION) PARTITION_ODB=$(PARTITION_ODB) PARTITION_SPEF=$(PARTITION_SPEF) \
+  PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS)
 
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_libs = $(patsubst %.gz,%,$(addprefix $(BUILD_ROOT)/fbc_top/lib/,$(notdir \
   $(foreach vt,$(VT_TAGS),$(foreach group,$(LIB_GROUPS),\
     $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(call corner_tag,$(1))_nldm_2*.lib*)))))))
 
-$(PARTITION_LEF): $(PARTITION_ODB) $(FLOW_DIR)/partition_views.tcl
+$(PARTITION_STAMPS)/partition_lef.sha: $(PARTITION_ODB) FORCE
+	$(call write_stamp,$(FLOW_DIR)/partition_views.tcl $(PARTITION_ODB),$(PARTITION_SETTINGS))
+
+$(PARTITION_LEF): $(PARTITION_STAMPS)/partition_lef.sha
 	@mkdir -p $(@D)
-	$(call run_tool,partition_lef,env VIEW_CORNER=slow VIEW_LIBS="$(call corner_libs,slow)" \
-	  PARTITION=$(PARTITION) PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) \
-	  VIEW_KIND=lef $(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
+	$(call run_tool,partition_lef,env VIEW_KIND=lef $(PARTITION_ENV) $(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
 
 define partition_view_rule
-$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_ODB) $(PARTITION_SDC) $(FLOW_DIR)/partition_views.tcl $(call corner_libs,$(1))
+$(PARTITION_STAMPS)/partition_$(1).sha: $(PARTITION_ODB) $(PARTITION_SPEF) $(call corner_libs,$(1)) FORCE
+	$$(call write_stamp,$(FLOW_DIR)/partition_views.tcl $(PARTITION_ODB) $(PARTITION_SPEF) $(PARTITION_SDC_INPUTS) $(call corner_libs,$(1)),$$(PARTITION_SETTINGS))
+
+$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib: $(PARTITION_STAMPS)/partition_$(1).sha
 	@mkdir -p $$(@D)
-	$$(call run_tool,partition_$(1),env VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" \
-	  PARTITION=$(PARTITION) PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=$(PARTITION_SDC) VIEW_DIR=$(PARTITION_VIEWS) \
-	  VIEW_KIND=lib VIEW_IDEAL_CLOCKS=$(PARTITION_IDEAL_CLOCKS) $$(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
+	$$(call run_tool,partition_$(1),env VIEW_KIND=lib VIEW_CORNER=$(1) VIEW_LIBS="$(call corner_libs,$(1))" \
+	  $$(PARTITION_ENV) $$(OPENROAD) $(FLOW_DIR)/partition_views.tcl)
 endef
 $(foreach corner,$(PARTITION_CORNERS),$(eval $(call partition_view_rule,$(corner))))
 
@@ -48,6 +63,12 @@ flow-partition-views: $(PARTITION_LEF) $(foreach corner,$(PARTITION_CORNERS),$(P
 
 MACRO_LEFS := $(SRAM_LEFS) $(PARTITION_LEF)
 MACRO_LIBS := $(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+
+# From the clock tree on, the slow and the fast corner are loaded together,
+# and each takes the partition's view of its own corner.
+CORNER_VIEWS   := $(foreach corner,slow fast,$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+CORNER_LIB_ENV  = MACRO_LIBS='$(SRAM_LIBS)' SLOW_LIBS='$(SLOW_LIBS) $(word 1,$(CORNER_VIEWS))' \
+  FAST_LIBS='$(FAST_LIBS) $(word 2,$(CORNER_VIEWS))'
 
 # FLOORPLAN
 # The outline follows from the placed partition and the top's own cells.
@@ -84,6 +105,16 @@ MIN_CLOCK_LAYER   ?= M4
 CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.62
 PLACE_SETUP_REPAIR := 1
+
+# CLOCK TREE
+# The trunks, branches, SRAM clock buffers and balancing delays are placed by
+# the level's own script. Delays go in as BUFx2, about 15 ps each at SS.
+CTS_SCRIPTS        := $(FLOW_DIR)/fbc_top_cts.tcl $(FLOW_DIR)/cts_repair.tcl
+CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
+SRAM_CLOCK_BUFFER  ?= BUFx4_ASAP7_75t_$(PRIMARY_VT)
+SRAM_CLOCK_LEAD_PS ?= 20
+CTS_LEVEL_SETTINGS := $(foreach var,CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS, $(var)=$($(var)))
+export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS
 
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight

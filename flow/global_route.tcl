@@ -34,6 +34,22 @@ detailed_placement
 check_placement -verbose
 tee -quiet -file $reports/global_route_incremental.txt { global_route -end_incremental -verbose }
 
+# SECOND HOLD ROUND
+# The reroute after the first round moves wires of the repaired paths, and
+# undid part of its hold fixes, so hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+  -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+tee -quiet -append -file $reports/global_route_incremental.txt { global_route -end_incremental -verbose }
+
+# ANTENNAS
+estimate_parasitics -global_routing
+tee -quiet -file $reports/global_route_antennas.txt { repair_antennas -iterations 5 -ratio_margin 10 }
+check_placement -verbose
+
 # CHECKS
 check_supply_pins
 check_macros

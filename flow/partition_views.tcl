@@ -1,37 +1,51 @@
 set partition $::env(PARTITION)
 set views $::env(VIEW_DIR)
-set view_corner $::env(VIEW_CORNER)
+set spef $::env(PARTITION_SPEF)
 
 set_thread_count $::env(NUM_THREADS)
+
+# ABSTRACT
+if {$::env(VIEW_KIND) eq "lef"} {
+  read_db $::env(PARTITION_ODB)
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef.new
+  file rename -force $views/$partition.lef.new $views/$partition.lef
+  exit
+}
 
 # LIBRARIES
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output.
+set view_corner $::env(VIEW_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PARTITION_ODB)
 
-# ABSTRACT
-if {$::env(VIEW_KIND) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$partition.lef.new
-  file rename -force $views/$partition.lef.new $views/$partition.lef
-  exit
+# PARASITICS
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
 
 # CONSTRAINTS
 # The view leaves out the port drivers, which write_timing_model would count
 # into every arc.
 set ::fbc_timing_view 1
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+}
 tee -quiet -variable sdc_log [list read_sdc $::env(PARTITION_SDC)]
 set warnings [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) STA-\d+\].*$} $sdc_log]
 if {[llength $warnings] > 0} {
   puts [join $warnings "\n"]
   error "[llength $warnings] warnings in $::env(PARTITION_SDC)"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$spef ne ""} {
+  set_propagated_clock [all_clocks]
+}
 
 # TIMING VIEW
 write_timing_model -library_name ${partition}_$view_corner $views/${partition}_$view_corner.lib.new
@@ -39,7 +53,7 @@ write_timing_model -library_name ${partition}_$view_corner $views/${partition}_$
 # Before the partition has its clock tree, the view's clock insertion is
 # the delay of the unbuffered clock nets (over 1 ns at clk_vec). It is set
 # to zero then, to match the ideal clocks of the top at the same stage.
-if {$::env(VIEW_IDEAL_CLOCKS)} {
+if {$spef eq ""} {
   set channel [open $views/${partition}_$view_corner.lib.new r]
   set lines [split [read $channel] "\n"]
   close $channel

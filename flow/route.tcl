@@ -9,15 +9,20 @@ set_parasitics_model
 # DETAILED ROUTING
 # The layers are those of set_routing_layers, M2 to M5 for signals.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_checkpoint droute
 
 # FILL
-filler_placement [list FILLER_ASAP7_75t_$::env(PRIMARY_VT) FILLERxp5_ASAP7_75t_$::env(PRIMARY_VT)]
+# Each threshold voltage's rows take its own fillers.
+filler_placement [concat {*}[lmap vt $::env(VT_TAGS) {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 
 # CHECKS
 check_supply_pins
 check_macros
-tee -quiet -file $reports/route_antennas.txt { check_antennas -report_violating_nets }
+tee -quiet -file $reports/route_antennas.txt { check_antennas }
+
+# The database is saved ahead of extraction, which drops the router's patches.
+write_checkpoint routed
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -47,8 +52,6 @@ puts $channel "detailed route violations $drc_count"
 close $channel
 puts [exec cat $reports/route_drc.txt $reports/route_slack_slow.txt $reports/route_hold_slow.txt \
   $reports/route_slack_fast.txt $reports/route_hold_fast.txt $reports/route_cells.txt]
-
-write_checkpoint routed
 
 # LAYOUT PICTURE
 write_layout_picture $reports/routed.png
