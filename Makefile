@@ -2,11 +2,19 @@ NUM_THREADS ?= 8
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
 FLOW        := $(MAKE) -f flow/Makefile.flow NUM_THREADS=$(NUM_THREADS)
+# CI places the partition only, and builds the top with its placed views.
+TOP_CI      := $(FLOW) DESIGN=fbc_top PARTITION_STAGE=placed
 CI_OUT      := build/ci
 
-.PHONY: all model test-model channel top bench mutants early check-floorplan check-scan ci clean
+.PHONY: all model test-model channel top bench mutants early check-floorplan check-scan final handoff signoff ci clean
 
 all: top
+
+# OWN CHECKS
+# Scan shift and four-state simulations, flat timing across the hierarchy
+# and the targets that the sign-off command does not measure.
+include scripts/checks.mk
+include scripts/sim.mk
 
 # REFERENCE MODEL
 model:
@@ -20,7 +28,7 @@ channel:
 	$(FLOW) DESIGN=fbc_channel flow-place
 
 top: channel
-	$(FLOW) DESIGN=fbc_top flow-place flow-partition-views
+	$(TOP_CI) flow-place flow-partition-views
 
 # SIGN-OFF GROUPS RUN ON EVERY LANDING
 bench:
@@ -38,14 +46,50 @@ early: top
 check-floorplan: top
 	$(FLOW) DESIGN=fbc_channel flow-test-check-floorplan
 	$(FLOW) DESIGN=fbc_channel flow-check-floorplan
-	$(FLOW) DESIGN=fbc_top flow-test-check-floorplan-top
-	$(FLOW) DESIGN=fbc_top flow-check-floorplan-top
+	$(TOP_CI) flow-test-check-floorplan-top
+	$(TOP_CI) flow-check-floorplan-top
 
 check-scan: top
 	$(FLOW) DESIGN=fbc_channel flow-test-check-scan
 	$(FLOW) DESIGN=fbc_channel flow-check-scan
-	$(FLOW) DESIGN=fbc_top flow-test-check-scan
-	$(FLOW) DESIGN=fbc_top flow-check-scan
+	$(TOP_CI) flow-test-check-scan
+	$(TOP_CI) flow-check-scan
+
+# FULL BUILD
+# Both levels to GDS. The top is built with the routed partition's views.
+final:
+	$(FLOW) DESIGN=fbc_channel flow-final
+	$(FLOW) DESIGN=fbc_top PARTITION_STAGE=final flow-final
+
+handoff: final
+	$(FLOW) DESIGN=fbc_channel flow-handoff
+	$(FLOW) DESIGN=fbc_top PARTITION_STAGE=final flow-handoff
+
+# SIGN-OFF
+# Both levels in the sign-off command, then the project's own checks, each
+# after its negative test. An own check that misses passes the run only
+# while its key stands in signoff/pending.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS  := scan-shift four-state flat-timing clock-tree utilization slvt hold-buffers
+
+signoff: handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_channel || status=1; \
+	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_top || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr - _); log=$(SIGNOFF_OUT)/$$check.log; \
+	  if ! $(MAKE) --no-print-directory test-check-$$check > $(SIGNOFF_OUT)/test-$$check.log 2>&1; then \
+	    echo "FAIL  $$check: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-$$check.log)"; status=1; \
+	  elif $(MAKE) --no-print-directory check-$$check > $$log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "OPEN  $$check: missed, listed in signoff/pending ($$log)"; \
+	  else \
+	    echo "FAIL  $$check ($$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci: test-model mutants
 	$(FLOW) DESIGN=fbc_channel flow-ci

@@ -1,0 +1,157 @@
+import argparse
+import csv
+import fnmatch
+import pathlib
+import sys
+
+# TARGETS
+# Insertion delay to every sink and skew across the registers and latches,
+# in ps, judged on nominal arrivals at the slow corner.
+TARGETS = {
+    "clk_core": (600.0, 100.0),
+    "clk_vec*": (350.0, 80.0),
+}
+JUDGED_CORNER = "slow"
+
+
+def read_table(path):
+    with open(path, newline="") as handle:
+        return [row for row in csv.reader(handle, delimiter="\t") if row]
+
+
+def target_of(clock):
+    for pattern, target in TARGETS.items():
+        if fnmatch.fnmatchcase(clock, pattern):
+            return target
+    return None
+
+
+def spread(rows, early, late):
+    earliest = min(float(row[early]) for row in rows)
+    latest = max(float(row[late]) for row in rows)
+    return earliest, latest, latest - earliest
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("sessions", nargs="+", help="session folders, one per mode and corner")
+    args = parser.parse_args()
+
+    lines = [f"Judged on nominal arrivals at the {JUDGED_CORNER} corner, the derated ones beside them. "
+             "Insertion counts every sink, skew the registers and latches of all levels together.",
+             "SRAM clock pins are shown apart and judged for insertion only, since they are clocked early on purpose."]
+    lines += [f"  {pattern}: insertion at most {insertion:.0f} ps, skew at most {skew:.0f} ps"
+              for pattern, (insertion, skew) in TARGETS.items()]
+    results = []
+    failures = 0
+
+    def result(ok, item, detail):
+        nonlocal failures
+        results.append(f"{'PASS' if ok else 'FAIL'}  {item}: {detail}")
+        failures += not ok
+
+    sessions = []
+    for folder in map(pathlib.Path, args.sessions):
+        if not (folder / "session.tsv").exists():
+            result(False, f"session {folder.name}", f"no complete session in {folder}")
+            continue
+        sessions.append((dict(read_table(folder / "session.tsv")), folder))
+
+    # INSERTION DELAY AND SKEW
+    # Columns of clock_sinks.tsv: clock, kind, level, pin, nominal early and
+    # late, derated early and late.
+    functional = [(session, folder) for session, folder in sessions if session["mode"] == "func"]
+    if not any(session["corner"] == JUDGED_CORNER for session, folder in functional):
+        result(False, f"clock tree {JUDGED_CORNER}", "no functional session at the judged corner")
+    for session, folder in functional:
+        corner = session["corner"]
+        by_clock = {}
+        for row in read_table(folder / "clock_sinks.tsv"):
+            by_clock.setdefault(row[0], []).append(row)
+        lines.append("")
+        lines.append(f"func/{corner}: arrivals in ps from the clock edge at the port, nominal (derated)")
+        lines.append(f"  {'clock':<10} {'sinks':<22} {'count':>6} {'earliest':>17} {'latest':>17} {'skew':>15}")
+        for clock in sorted(by_clock):
+            rows = by_clock[clock]
+            registers = [row for row in rows if row[1] in ("register", "latch")]
+            srams = [row for row in rows if row[1] == "sram"]
+            groups = [("registers and latches", registers)]
+            groups += [(f"  {level}", [row for row in registers if row[2] == level])
+                       for level in sorted({row[2] for row in registers})]
+            groups.append(("SRAM clock pins", srams))
+            for name, members in groups:
+                if not members:
+                    continue
+                early, late, skew = spread(members, 4, 5)
+                derated_early, derated_late, derated_skew = spread(members, 6, 7)
+                lines.append(f"  {clock:<10} {name:<22} {len(members):>6} "
+                             f"{early:>7.1f} ({derated_early:>6.1f}) {late:>7.1f} ({derated_late:>6.1f}) "
+                             f"{skew:>6.1f} ({derated_skew:>5.1f})")
+            if srams and registers:
+                register_mean = sum(float(row[4]) + float(row[5]) for row in registers) / (2 * len(registers))
+                sram_mean = sum(float(row[4]) + float(row[5]) for row in srams) / (2 * len(srams))
+                lines.append(f"  {clock:<10} SRAM mean against the registers' mean: {sram_mean - register_mean:+.1f} ps")
+
+        if corner != JUDGED_CORNER:
+            continue
+        for pattern in TARGETS:
+            if not any(fnmatch.fnmatchcase(clock, pattern) for clock in by_clock):
+                result(False, f"clock {pattern}", f"no sink found at {corner}")
+        for clock in sorted(by_clock):
+            target = target_of(clock)
+            if target is None:
+                continue
+            insertion_limit, skew_limit = target
+            rows = by_clock[clock]
+            registers = [row for row in rows if row[1] in ("register", "latch")]
+            latest = max(rows, key=lambda row: float(row[5]))
+            derated_latest = max(float(row[7]) for row in rows)
+            result(float(latest[5]) <= insertion_limit, f"insertion {clock}",
+                   f"{float(latest[5]):.1f} ps at {latest[3]} ({latest[1]}), limit {insertion_limit:.0f} ps; "
+                   f"derated {derated_latest:.1f} ps")
+            if not registers:
+                result(False, f"skew {clock}", "no register or latch sink")
+                continue
+            early, late, skew = spread(registers, 4, 5)
+            derated_skew = spread(registers, 6, 7)[2]
+            levels = len({row[2] for row in registers})
+            result(skew <= skew_limit, f"skew {clock}",
+                   f"{skew:.1f} ps over {len(registers)} registers and latches in {levels} "
+                   f"{'level' if levels == 1 else 'levels'}, "
+                   f"limit {skew_limit:.0f} ps; derated {derated_skew:.1f} ps")
+
+    # CLOCK SLEW
+    limited = [(session, folder) for session, folder in sessions
+               if read_table(folder / "clock_slew_limits.tsv")]
+    lines.append("")
+    if not limited:
+        lines.append("No SDC sets set_max_transition -clock_path, so clock slew is not judged here.")
+        lines.append("")
+    for session, folder in limited:
+        label = f"{session['mode']}/{session['corner']}"
+        by_clock = {}
+        for clock, pin, slew, limit in read_table(folder / "clock_slew.tsv"):
+            by_clock.setdefault(clock, []).append((float(slew), float(limit), pin))
+        for clock, limit in read_table(folder / "clock_slew_limits.tsv"):
+            pins = by_clock.get(clock, [])
+            if not pins:
+                result(False, f"clock slew {label} {clock}", "limit set, but no pin of the tree was read")
+                continue
+            over = [pin for pin in pins if pin[0] > pin[1]]
+            worst = max(pins)
+            result(not over, f"clock slew {label} {clock}",
+                   f"{len(over)} of {len(pins)} tree pins over {float(limit):.0f} ps, "
+                   f"worst {worst[0]:.1f} ps at {worst[2]}")
+
+    lines += results
+    lines.append("")
+    lines.append(f"clock tree: {'FAIL' if failures else 'PASS'} ({failures} failing items)")
+    text = "\n".join(lines) + "\n"
+    pathlib.Path(args.report).write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

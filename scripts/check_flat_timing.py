@@ -1,0 +1,89 @@
+import argparse
+import csv
+import pathlib
+import sys
+
+
+def read_table(path):
+    with open(path, newline="") as handle:
+        return [row for row in csv.reader(handle, delimiter="\t") if row]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("sessions", nargs="+", help="session folders, one per mode and corner")
+    args = parser.parse_args()
+
+    lines = []
+    failures = 0
+
+    def result(ok, item, detail):
+        nonlocal failures
+        lines.append(f"{'PASS' if ok else 'FAIL'}  {item}: {detail}")
+        failures += not ok
+
+    for folder in map(pathlib.Path, args.sessions):
+        label = folder.name
+        if not (folder / "session.tsv").exists():
+            result(False, f"session {label}", f"no complete session in {folder}")
+            continue
+        session = dict(read_table(folder / "session.tsv"))
+        label = f"{session['mode']}/{session['corner']}"
+
+        # TABLE
+        groups = {}
+        paths = {}
+        for group, side, worst, total, failing, start, end in read_table(folder / "slack.tsv"):
+            groups.setdefault(group, {})[side] = (float(worst), float(total), int(failing))
+            paths[group, side] = f"{start} -> {end}"
+        lines.append("")
+        lines.append(f"{label}: {session['sdc']}, {session['partitions']} partitions read as netlists, "
+                     f"{session['runtime_s']} s")
+        lines.append(f"  {'group':<14} {'setup_wns':>10} {'setup_tns':>12} {'failing':>8} "
+                     f"{'hold_wns':>10} {'hold_tns':>12} {'failing':>8}")
+        for group in sorted(groups):
+            cells = []
+            for side in ("setup", "hold"):
+                if side in groups[group]:
+                    worst, total, failing = groups[group][side]
+                    cells.append(f"{worst:>10.1f} {total:>12.1f} {failing:>8d}")
+                else:
+                    cells.append(f"{'-':>10} {'-':>12} {'-':>8}")
+            lines.append(f"  {group:<14} {' '.join(cells)}")
+        lines.append("")
+
+        # INPUTS AND CONSTRAINTS
+        unannotated = read_table(folder / "unannotated.tsv")
+        result(not unannotated, f"parasitics {label}",
+               " ".join([f"{len(unannotated)} loaded drivers without parasitics"]
+                        + [row[0] for row in unannotated[:3]]))
+        warnings = read_table(folder / "sdc_warnings.tsv")
+        result(not warnings, f"sdc {label}",
+               " | ".join([f"{len(warnings)} warnings while reading the SDC"] + [row[0] for row in warnings[:2]]))
+        setup_report = read_table(folder / "check_setup.tsv")
+        result(not setup_report, f"constrained {label}",
+               "check_setup is clean" if not setup_report else " | ".join(row[0] for row in setup_report[:3]))
+        if not groups:
+            result(False, f"slack {label}", "no timed path")
+
+        # SLACK
+        for group in sorted(groups):
+            for side in ("setup", "hold"):
+                if side not in groups[group]:
+                    continue
+                worst, total, failing = groups[group][side]
+                result(worst >= 0, f"{side} {label} {group}",
+                       f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {failing} failing endpoints, "
+                       f"worst {paths[group, side]}")
+
+    lines.append("")
+    lines.append(f"flat timing: {'FAIL' if failures else 'PASS'} ({failures} failing items)")
+    text = "\n".join(lines).lstrip("\n") + "\n"
+    pathlib.Path(args.report).write_text(text)
+    print(text, end="")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

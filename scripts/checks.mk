@@ -1,0 +1,207 @@
+# PROJECT CHECKS
+# Flat timing across the hierarchy, and the specification's targets that the
+# sign-off command does not measure, on the final views of both levels.
+CHECK_DIR       ?= build/checks
+CHECK_TEST_DIR  := $(CHECK_DIR)/test
+CHECK_THREADS   ?= 3
+PYTHON          ?= python3
+CHECK_PARTITION := fbc_channel
+CHECK_TOP       := fbc_top
+
+# INPUTS
+CHECK_PARTITION_ODB     ?= build/$(CHECK_PARTITION)/final.odb
+CHECK_PARTITION_NETLIST ?= build/$(CHECK_PARTITION)/final.v
+CHECK_PARTITION_SPEF    ?= build/$(CHECK_PARTITION)/final.spef
+CHECK_TOP_ODB           ?= build/$(CHECK_TOP)/final.odb
+CHECK_TOP_NETLIST       ?= build/$(CHECK_TOP)/final.v
+CHECK_TOP_SPEF          ?= build/$(CHECK_TOP)/final.spef
+CHECK_CONSTRAINTS       ?= constraints
+CHECK_SDC_FILES         := $(wildcard $(CHECK_CONSTRAINTS)/*.sdc)
+# The top's hold fixes are classed on its own database, where each
+# partition is timed by its fast view.
+CHECK_PARTITION_VIEW    ?= build/$(CHECK_TOP)/partition/$(CHECK_PARTITION)_fast.lib
+
+# LIBRARIES
+# Every threshold voltage is read, the first release of each library as in
+# the flow. The SRAMs' only view serves every corner.
+CHECK_NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_SRAM_CELLS := fakeram_256x64 fakeram7_256x32
+CHECK_SRAM_LIBS  := $(foreach cell,$(CHECK_SRAM_CELLS),$(CHECK_NLDM)/$(cell).lib)
+CHECK_MODES      := func shift
+CHECK_CORNERS    := slow typical fast
+check_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+check_libs = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(sort \
+  $(wildcard $(CHECK_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_$(call check_corner_tag,$(1))_nldm_2*.lib*))))) \
+  $(CHECK_SRAM_LIBS)
+
+# FLAT TIMING
+# One sta session for each mode and corner, on the final netlists of both
+# levels, with each partition copy's parasitics read under its instance.
+CHECK_FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PARTITION_SPEF) \
+  $(CHECK_SDC_FILES) scripts/flat_timing.tcl
+CHECK_FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/flat/$(mode)_$(corner)))
+
+# flat_session: folder, mode, corner, SDC, partition SPEF
+flat_session = rm -rf $(1) && mkdir -p $(1) && \
+  env CHECK_OUT=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_LIBS="$(call check_libs,$(3))" \
+  CHECK_TOP=$(CHECK_TOP) CHECK_PARTITION=$(CHECK_PARTITION) CHECK_SRAM_CELLS="$(CHECK_SRAM_CELLS)" \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) \
+  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_PARTITION_SPEF=$(5) \
+  sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/session.log 2>&1
+
+define flat_session_rule
+$(CHECK_DIR)/flat/$(1)_$(2)/session.tsv: $$(CHECK_FLAT_INPUTS)
+	@echo "flat timing $(1)/$(2): log in $(CHECK_DIR)/flat/$(1)_$(2)/session.log"
+	@start=$$$$(date +%s); \
+	  $$(call flat_session,$(CHECK_DIR)/flat/$(1)_$(2),$(1),$(2),$(CHECK_CONSTRAINTS)/$(CHECK_TOP)_$(1).sdc,$$(CHECK_PARTITION_SPEF)) \
+	  || { tail -n 20 $(CHECK_DIR)/flat/$(1)_$(2)/session.log; exit 1; }; \
+	  echo "flat timing $(1)/$(2): $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session_rule,$(mode),$(corner)))))
+
+# Each session takes CHECK_THREADS threads, so they run one at a time.
+.NOTPARALLEL: check-flat-timing check-clock-tree
+
+.PHONY: check-flat-timing test-check-flat-timing
+check-flat-timing: $(addsuffix /session.tsv,$(CHECK_FLAT_SESSIONS))
+	$(PYTHON) scripts/check_flat_timing.py --report $(CHECK_DIR)/flat_timing.txt $(CHECK_FLAT_SESSIONS)
+
+# The negative test runs the functional mode at the slow corner twice more:
+# with clk_core at 400 ps in a copy of the constraints, where the check must
+# fail on clk_core setup, and with no partition parasitics, where the session
+# must stop.
+CHECK_PERIOD_TEST := $(CHECK_TEST_DIR)/flat_period
+test-check-flat-timing: $(CHECK_FLAT_INPUTS)
+	rm -rf $(CHECK_PERIOD_TEST)
+	mkdir -p $(CHECK_PERIOD_TEST)/constraints
+	cp $(CHECK_SDC_FILES) $(CHECK_PERIOD_TEST)/constraints/
+	sed -i 's/^\(create_clock -name clk_core -period\) 800 /\1 400 /' $(CHECK_PERIOD_TEST)/constraints/$(CHECK_TOP)_func.sdc
+	grep -q "^create_clock -name clk_core -period 400 " $(CHECK_PERIOD_TEST)/constraints/$(CHECK_TOP)_func.sdc
+	@echo "flat timing with clk_core at 400 ps: log in $(CHECK_PERIOD_TEST)/func_slow/session.log"
+	@$(call flat_session,$(CHECK_PERIOD_TEST)/func_slow,func,slow,$(CHECK_PERIOD_TEST)/constraints/$(CHECK_TOP)_func.sdc,$(CHECK_PARTITION_SPEF))
+	@if $(PYTHON) scripts/check_flat_timing.py --report $(CHECK_PERIOD_TEST)/report.txt \
+	    $(CHECK_PERIOD_TEST)/func_slow > /dev/null; then \
+	  echo "check_flat_timing passed clk_core at 400 ps"; exit 1; fi
+	@grep -E "^FAIL  setup func/slow clk_core:" $(CHECK_PERIOD_TEST)/report.txt
+	@if $(call flat_session,$(CHECK_TEST_DIR)/flat_no_spef,func,slow,$(CHECK_CONSTRAINTS)/$(CHECK_TOP)_func.sdc,$(CHECK_TEST_DIR)/missing.spef); then \
+	  echo "flat timing ran without the partition parasitics"; exit 1; fi
+	@grep -m 1 "Error" $(CHECK_TEST_DIR)/flat_no_spef/session.log
+	@echo "flat timing rejected both bad inputs"
+
+# CLOCK TREE
+# Insertion delay and skew come from the functional sessions, and clock
+# slew from every session where an SDC limits it. The negative test appends
+# to a copy of the functional SDC a 150 ps late net to one partition
+# clk_core register and a 5 ps clock slew limit, and passes only when the
+# check fails on both.
+define CLOCK_TREE_DAMAGE
+set late_sink [get_pins [lindex [lsearch -all -inline -glob \
+  [lmap pin [all_registers -clock clk_core -clock_pins] {get_full_name $$pin}] u_channel*] 0]]
+set_assigned_delay -net -from [get_pins -of_objects [get_nets -of_objects $$late_sink] -filter "direction == output"] \
+  -to $$late_sink 150
+set_max_transition -clock_path 5 [all_clocks]
+endef
+export CLOCK_TREE_DAMAGE
+
+CHECK_CLOCK_TEST := $(CHECK_TEST_DIR)/clock_tree
+
+.PHONY: check-clock-tree test-check-clock-tree
+check-clock-tree: $(addsuffix /session.tsv,$(CHECK_FLAT_SESSIONS))
+	$(PYTHON) scripts/check_clock_tree.py --report $(CHECK_DIR)/clock_tree.txt $(CHECK_FLAT_SESSIONS)
+
+test-check-clock-tree: $(CHECK_FLAT_INPUTS)
+	rm -rf $(CHECK_CLOCK_TEST)
+	mkdir -p $(CHECK_CLOCK_TEST)/constraints
+	cp $(CHECK_SDC_FILES) $(CHECK_CLOCK_TEST)/constraints/
+	echo "$$CLOCK_TREE_DAMAGE" >> $(CHECK_CLOCK_TEST)/constraints/$(CHECK_TOP)_func.sdc
+	@echo "flat timing with a late sink and a clock slew limit: log in $(CHECK_CLOCK_TEST)/func_slow/session.log"
+	@$(call flat_session,$(CHECK_CLOCK_TEST)/func_slow,func,slow,$(CHECK_CLOCK_TEST)/constraints/$(CHECK_TOP)_func.sdc,$(CHECK_PARTITION_SPEF))
+	@if $(PYTHON) scripts/check_clock_tree.py --report $(CHECK_CLOCK_TEST)/report.txt \
+	    $(CHECK_CLOCK_TEST)/func_slow > /dev/null; then \
+	  echo "check_clock_tree passed a late sink and a 5 ps clock slew limit"; exit 1; fi
+	@grep -E "^FAIL  skew clk_core:" $(CHECK_CLOCK_TEST)/report.txt
+	@grep -E "^FAIL  clock slew func/slow clk_core:" $(CHECK_CLOCK_TEST)/report.txt
+	@echo "check_clock_tree rejected the late sink and the clock slew"
+
+# UTILIZATION
+# The negative test gives the check a partition database whose die is 1 um
+# wider than the footprint placed in the top, and no top database.
+.PHONY: check-utilization test-check-utilization
+check-utilization: $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB) scripts/check_utilization.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_PARTITION_ODB=$(CHECK_PARTITION_ODB) CHECK_TOP_ODB=$(CHECK_TOP_ODB) CHECK_REPORT=$(CHECK_DIR)/utilization.txt \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/check_utilization.tcl
+
+test-check-utilization: $(CHECK_PARTITION_ODB) $(CHECK_TOP_ODB) scripts/check_utilization.tcl scripts/checks_damage.tcl
+	rm -rf $(CHECK_TEST_DIR)/utilization
+	mkdir -p $(CHECK_TEST_DIR)/utilization
+	CHECK_ODB=$(CHECK_PARTITION_ODB) CHECK_DAMAGE=die CHECK_COPY=$(CHECK_TEST_DIR)/utilization/wide_die.odb \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/checks_damage.tcl > $(CHECK_TEST_DIR)/utilization/damage.log 2>&1
+	@if CHECK_PARTITION_ODB=$(CHECK_TEST_DIR)/utilization/wide_die.odb CHECK_TOP_ODB=$(CHECK_TOP_ODB) \
+	    CHECK_REPORT=$(CHECK_TEST_DIR)/utilization/wide_die.txt \
+	    openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/check_utilization.tcl > /dev/null 2>&1; then \
+	  echo "check_utilization passed a partition wider than its footprint"; exit 1; fi
+	@grep -E "^FAIL  footprint:" $(CHECK_TEST_DIR)/utilization/wide_die.txt
+	@if CHECK_PARTITION_ODB=$(CHECK_PARTITION_ODB) CHECK_TOP_ODB=$(CHECK_TEST_DIR)/missing.odb \
+	    CHECK_REPORT=$(CHECK_TEST_DIR)/utilization/missing.txt \
+	    openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/check_utilization.tcl > /dev/null 2>&1; then \
+	  echo "check_utilization passed without a top database"; exit 1; fi
+	@grep -E "^FAIL  input CHECK_TOP_ODB:" $(CHECK_TEST_DIR)/utilization/missing.txt
+	@echo "check_utilization rejected both bad inputs"
+
+# SLVT SHARE
+# The negative test moves just enough cells of the partition's netlist to
+# SLVT that its share passes the limit by one cell.
+CHECK_SLVT_LEVELS = $(CHECK_PARTITION)=$(CHECK_PARTITION_NETLIST) $(CHECK_TOP)=$(CHECK_TOP_NETLIST)
+
+.PHONY: check-slvt test-check-slvt
+check-slvt: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) scripts/check_slvt.py
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_slvt.py --report $(CHECK_DIR)/slvt.txt $(CHECK_SLVT_LEVELS)
+
+test-check-slvt: $(CHECK_PARTITION_NETLIST) scripts/check_slvt.py scripts/checks_damage.py
+	rm -rf $(CHECK_TEST_DIR)/slvt
+	mkdir -p $(CHECK_TEST_DIR)/slvt
+	$(PYTHON) scripts/checks_damage.py $(CHECK_PARTITION_NETLIST) $(CHECK_TEST_DIR)/slvt/slvt.v
+	@if $(PYTHON) scripts/check_slvt.py --report $(CHECK_TEST_DIR)/slvt/report.txt \
+	    $(CHECK_PARTITION)=$(CHECK_TEST_DIR)/slvt/slvt.v > /dev/null; then \
+	  echo "check_slvt passed a netlist one cell over the SLVT limit"; exit 1; fi
+	@grep -E "^FAIL  SLVT $(CHECK_PARTITION):" $(CHECK_TEST_DIR)/slvt/report.txt
+	@echo "check_slvt rejected the netlist"
+
+# HOLD BUFFERS
+# Each level's hold fixes are classed on its database under the flow's own
+# SDC at the fast corner, where hold binds. The negative test adds to a copy
+# of the partition's database one hold buffer more than the budget allows,
+# which it takes from the check.
+CHECK_HOLD_BUDGET = $(shell $(PYTHON) -c 'import sys; sys.path[:0] = ["scripts"]; import check_hold_buffers; print(check_hold_buffers.BUDGET)')
+# hold_survey: folder, database, SDC, partition view
+hold_survey = echo "hold buffers $(2): log in $(1)/survey.log" && rm -rf $(1) && mkdir -p $(1) && \
+  env CHECK_OUT=$(1) CHECK_ODB=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(call check_libs,fast) $(4)" \
+  CHECK_PARTITION=$(CHECK_PARTITION) CHECK_SRAM_CELLS="$(CHECK_SRAM_CELLS)" \
+  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/hold_buffers.tcl > $(1)/survey.log 2>&1 \
+  || { tail -n 20 $(1)/survey.log; exit 1; }
+
+$(CHECK_DIR)/hold/$(CHECK_PARTITION)/fixes.tsv: $(CHECK_PARTITION_ODB) $(CHECK_SDC_FILES) scripts/hold_buffers.tcl
+	@$(call hold_survey,$(@D),$(CHECK_PARTITION_ODB),$(CHECK_CONSTRAINTS)/$(CHECK_PARTITION)_impl.sdc,)
+
+$(CHECK_DIR)/hold/$(CHECK_TOP)/fixes.tsv: $(CHECK_TOP_ODB) $(CHECK_PARTITION_VIEW) $(CHECK_SDC_FILES) scripts/hold_buffers.tcl
+	@$(call hold_survey,$(@D),$(CHECK_TOP_ODB),$(CHECK_CONSTRAINTS)/$(CHECK_TOP)_impl.sdc,$(CHECK_PARTITION_VIEW))
+
+.PHONY: check-hold-buffers test-check-hold-buffers
+check-hold-buffers: $(CHECK_DIR)/hold/$(CHECK_PARTITION)/fixes.tsv $(CHECK_DIR)/hold/$(CHECK_TOP)/fixes.tsv
+	$(PYTHON) scripts/check_hold_buffers.py --report $(CHECK_DIR)/hold_buffers.txt \
+	  $(CHECK_DIR)/hold/$(CHECK_PARTITION) $(CHECK_DIR)/hold/$(CHECK_TOP)
+
+test-check-hold-buffers: $(CHECK_PARTITION_ODB) $(CHECK_SDC_FILES) scripts/hold_buffers.tcl scripts/checks_damage.tcl
+	rm -rf $(CHECK_TEST_DIR)/hold
+	mkdir -p $(CHECK_TEST_DIR)/hold
+	CHECK_ODB=$(CHECK_PARTITION_ODB) CHECK_DAMAGE=hold_buffers CHECK_HOLD_MASTER=BUFx2_ASAP7_75t_R \
+	  CHECK_BUDGET=$(CHECK_HOLD_BUDGET) CHECK_COPY=$(CHECK_TEST_DIR)/hold/added.odb \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/checks_damage.tcl > $(CHECK_TEST_DIR)/hold/damage.log 2>&1
+	@$(call hold_survey,$(CHECK_TEST_DIR)/hold/$(CHECK_PARTITION),$(CHECK_TEST_DIR)/hold/added.odb,$(CHECK_CONSTRAINTS)/$(CHECK_PARTITION)_impl.sdc,)
+	@if $(PYTHON) scripts/check_hold_buffers.py --report $(CHECK_TEST_DIR)/hold/report.txt \
+	    $(CHECK_TEST_DIR)/hold/$(CHECK_PARTITION) > /dev/null; then \
+	  echo "check_hold_buffers passed a database one buffer over the budget"; exit 1; fi
+	@grep -E "^FAIL  hold buffers $(CHECK_PARTITION):" $(CHECK_TEST_DIR)/hold/report.txt
+	@echo "check_hold_buffers rejected the database"
