@@ -51,7 +51,9 @@ SETUP_MARGIN_PS ?= 0
 HOLD_MARGIN_PS  ?= 5
 
 # ROUTING
-ROUTE_LAYER_ADJUSTMENT ?= 0.25
+# Global routing holds back a share of each layer range's tracks, as
+# RANGE=SHARE entries.
+ROUTE_LAYER_ADJUSTMENT ?= $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)=0.25
 
 # SETTINGS BY STAGE
 # Each stage's stamp hashes the values of its own variables.

@@ -116,6 +116,13 @@ SRAM_CLOCK_LEAD_PS ?= 20
 CTS_LEVEL_SETTINGS := $(foreach var,CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS, $(var)=$($(var)))
 export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS
 
+# GLOBAL ROUTING
+# The SRAM row leaves M6 as the only horizontal layer over the macros, and
+# the banks' pins all lead to the logic between them. With a quarter of M5
+# to M7 held back, that row overflowed on M6 after 50 iterations; with none
+# held back there, global routing has no overflow.
+ROUTE_LAYER_ADJUSTMENT := M2-M4=0.20 M5-M7=0.0
+
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight
 # to their pins. The top stitches its own four.

@@ -10,8 +10,11 @@ set_dont_use $::env(DONT_USE_PLACE)
 # GLOBAL ROUTING
 # Without -allow_congestion the router stops on any overflow left after its
 # congestion iterations.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTE_LAYER_ADJUSTMENT)
+# Each entry is a layer range and the share of its tracks held back.
+foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
+  lassign [split $entry =] layers adjustment
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 tee -quiet -file $reports/global_route_congestion.txt {
   global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose

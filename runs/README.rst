@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at the slow corner
-with the implementation SDC and ideal clocks. Hold, global-route overflow and DRC are not
-judged before the clock tree and routing, which no run has reached yet.
+Each run that decided something has a record beside this table. Up to placement, slack is at
+the slow corner with the implementation SDC and ideal clocks. Routed runs give sign-off's
+slack: setup at SS and hold at FF, the worst of both modes.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,18 @@ judged before the clock tree and routing, which no run has reached yet.
      - hold buffers 5.9% after the tree
      - `channel_cts_global_route.rst`_
 
+   * - First pass to GDS (partition)
+     - ``fbc_channel``
+     - GDS, whole sign-off run: PASS
+     - +35.2 (clk_vec)
+     - 0
+     - FF +2.0
+     - none
+     - 0
+     - 4,233.3 um2 cells, 59.0% of the core
+     - `channel_first_route.rst`_
+
+.. _channel_first_route.rst: channel_first_route.rst
 .. _channel_first_synthesis.rst: channel_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst
 .. _placement_stitched.rst: placement_stitched.rst

@@ -24,7 +24,7 @@ name = "fakeram7_256x32"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
 
 # Each channel is hardened once and placed four times. Its views are written
-# from the placed partition, one corner a session.
+# from the routed partition, one corner a session.
 [[macro]]
 name = "fbc_channel"
 lef = "build/fbc_top/partition/fbc_channel.lef"
