@@ -895,6 +895,10 @@ M8 and M9 straps run along the row of macros.
 Clock trees
 ===========
 
+Insertion delay and skew are taken on the nominal clock arrivals at the slow corner, at the
+clock pins of registers, latches and SRAMs, across the hierarchy. The 5% OCV derates belong to
+the timing checks, and the derated figures are reported beside the nominal ones.
+
 clk_core
 --------
 

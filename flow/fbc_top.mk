@@ -122,6 +122,7 @@ export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS
 # to M7 held back, that row overflowed on M6 after 50 iterations; with none
 # held back there, global routing has no overflow.
 ROUTE_LAYER_ADJUSTMENT := M2-M4=0.20 M5-M7=0.0
+CLOCK_NET_RULES        := 0
 
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight

@@ -7,6 +7,18 @@ set_propagated_clock [all_clocks]
 set_parasitics_model
 set_dont_use $::env(DONT_USE_PLACE)
 
+# CLOCK NET RULES
+# A level may route its clock nets without the tree's wider spacing. On the
+# top, incremental routing during repair stopped with GRT-0228 (an edge
+# usage of 65535) while the clock nets kept their rules.
+if {!$::env(CLOCK_NET_RULES)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # GLOBAL ROUTING
 # Without -allow_congestion the router stops on any overflow left after its
 # congestion iterations.

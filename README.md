@@ -9,62 +9,66 @@ keeps a ping-pong pattern directory in two 256x32 SRAMs and drains the log on a 
 valid/ready port. It is built in ASAP7 with clk_core at 1.25 GHz, clk_vec0-3 at 1.0 GHz and
 clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
-![Top level after detailed placement](runs/img/fbc_top_placed.png)
+![Partition after routing](runs/img/fbc_channel_routed.png)
 
 ## Targets and results
 
-Figures come from commit 2c8cdb0 (placement, run record `runs/placement_stitched.rst`) and
-from the sign-off bench at that commit. Slack is at placement with ideal clocks, so it is an
-estimate ahead of the clock trees and routing.
+The partition's figures come from its whole sign-off run on the routed layout
+(`runs/channel_first_route.rst`, scripts of commit e490a22), the top's from its first routed
+pass (`runs/top_first_route.rst`). Earlier figures name their run.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | bench `+test=workload` |
-| Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | bench `+test=workload` |
-| Partition about 24,000 cells | 22,688 synthesized (`FIFO_DEPTH` 32, chosen in `runs/channel_first_synthesis.rst`) | `runs/placement_stitched.rst` |
-| Top about 16,000 cells | 15,917 synthesized, besides the SRAMs and partitions | `runs/placement_stitched.rst` |
-| Partition starting utilization 52% | 52.4% (cells and taps), core 59.616 x 121.500 um | `runs/placement_stitched.rst` |
-| Top starting utilization 54% | 54.1% of the top's own area | `runs/placement_stitched.rst` |
-| Top about 2:1 | 1.57:1, die 272.592 x 173.880 um (missed, see Status) | `runs/placement_stitched.rst` |
-| Channels between partitions at most 12 um | 6.048 um | `runs/placement_stitched.rst` |
-| clk_vec at 1.0 GHz, placed WNS no worse than -50 ps | partition +94.3 ps, top +452.2 ps | `runs/placement_stitched.rst` |
-| clk_core at 1.25 GHz, placed WNS no worse than -40 ps | partition +101.5 ps, top -2.4 ps | `runs/placement_stitched.rst` |
-| SLVT at most 35% of cells | partition 2.6%, top 1.6% (placed) | `runs/placement_stitched.rst` |
-| Mutants: 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20, partition 29 of 30 and 20 of 20 | `runs/mutants.rst` |
-| Coverage: 90% of lines and branches | partition passed (not yet a CI bar) | whole `signoff run` of the partition, commit 573592e |
-| Setup and hold in both modes at every corner, insertion delay, skew, hold buffers under 8%, IR drop under 3%, DRC, LVS | not run yet: no clock tree or routing | |
+| Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
+|---|---|---|---|
+| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
+| Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
+| About 24,000 and 16,000 cells | 22,688 synthesized (`FIFO_DEPTH` 32) | 15,917 synthesized, besides SRAMs and partitions | `runs/placement_stitched.rst` |
+| Starting utilization 52% and 54% | 52.4%, core 59.616 x 121.500 um (59.0% routed) | 54.1% of the top's own area | `runs/placement_stitched.rst` |
+| Top about 2:1, channels at most 12 um | | 1.57:1, die 272.592 x 173.880 um (missed); channels 6.048 um | `runs/placement_stitched.rst` |
+| Setup and hold, both modes, SS, TT and FF | met: setup +35.2 ps (SS), hold +2.0 ps (FF) | missed, see Status | `runs/channel_first_route.rst`, `runs/top_first_route.rst` |
+| clk_vec insertion at most 350 ps, skew at most 80 ps | 223.6 to 279.5 ps, 55.9 ps (nominal, SS) | | `runs/channel_first_route.rst` |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.1 to 177.0 ps | 451 to 822 ps at the top's registers after global routing (missed) | `runs/top_first_route.rst` |
+| Hold buffers under 8% of standard-cell area | 6.5% (3,802 buffers) | 9.56% after the tree (missed) | own hold-buffer report, `runs/top_first_route.rst` |
+| SLVT at most 35% of cells | 2.6% | 2.2% | flow cell reports |
+| Static IR drop at most 3% per rail | 0.109% (partition's share 1%) | | partition sign-off |
+| DRC, LVS, routing | pass | | partition sign-off |
+| Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | whole sign-off runs |
 
 ## Status
 
 Closed: the specification, interface and review documents, the reference model and its
 cases, the full RTL of both levels, the self-checking bench (twelve runs, all passing at both
-levels), mutants in CI, constraints for `func`, `shift` and the flow at both levels, and the
-flow through detailed placement at full size at both levels, with stitched scan chains and
-placed timing within its goals.
+levels), mutants in CI, constraints for `func`, `shift` and the flow at both levels, the flow
+from synthesis to GDS at both levels, and the partition: `signoff run
+signoff/fbc_channel.toml` gives `SIGNOFF PASS fbc_channel` on its routed layout.
 
 Open:
 
-- The design is not signed off. The flow in CI stops at detailed placement. A first trial of
-  the partition's clock tree and global routing (`runs/channel_cts_global_route.rst`) has no
-  route overflow and 5.9% hold buffers, but misses the partition's clk_core insertion share
-  and FF hold after the reroute; detailed routing, GDS and the hand-off views come next. A whole `signoff` run of each level (commit 573592e
-  for the partition, 74fa439 for the top) passes lock, design, bench, coverage, mutants, size
-  and goals, and every other check is open in `signoff/pending` because it needs the routed
-  layout.
+- The top is not signed off. Its first routed pass misses setup and hold: the routed clock
+  nets came out far slower than the tree's estimate (clk_core 451 to 822 ps at the top's
+  registers), the SRAM row leaves M6 as the only horizontal layer over the macros, and the
+  top pays with hold buffers for the partition's clk_vec insertion on every fail-vector bit.
+  `runs/top_first_route.rst` gives the figures and the fixes that follow.
+- The four-state gate-level run fails: `hold_vec`, `wait_vec` and `flush_pending` of
+  `fbc_ch_fifo` have no reset, and their unknown start value keeps every channel's `lw_valid`
+  and `lw_credit` unknown in a four-state simulation. The RTL change (reset values 1, 0, 0) and
+  the rebuild of both levels that it needs are the next work, and the RTL is not frozen yet.
 - The top is 1.57:1, not about 2:1. The partition came out at 3,759 um2 of cells after the scan
   swap, against the plan's estimate of 2,900. At the plan's partition aspect the die was 2.09:1
   and the top's own area started at 47.5%, under its 54% target
   (`runs/top_first_placement.rst`). The utilization targets are held and the partition is made
   taller, which gives 1.57:1; the specification's Floorplan section gives the arithmetic.
-- Placed timing of the top's clk_core is -2.4 ps on the merge's one-cycle grant path, within
-  the placement goal of -40 ps but not yet met.
-- `signoff/pending` lists what is open for sign-off.
+- `signoff/pending` lists what is open for sign-off, with its figures.
 
 Known weaknesses:
 
+- The partition that passed sign-off was routed before two script changes that leave its
+  layout as it is (the lockup-latch exception written as a false path in the flow's SDC, and
+  the routed database written again from the saved detailed route). `make final` rebuilds it
+  from the committed scripts, but that rebuild has not been run.
+- The hand-off SDCs source `/opt/signoff/sdc.tcl`, the sign-off command's helper for port
+  budgets, so they read only where that command is installed.
 - The top's 54% start holds only while the partition's cell area stays within about -0.5% to
-  +0.06% of today's; a larger RTL change needs the partition aspect worked out again. The top
-  floorplan check holds the placed utilization (54% to 60%), not the starting one.
+  +0.06% of today's; a larger RTL change needs the partition aspect worked out again.
 - The 24-cycle first-word latency is a partition-internal figure. The bench sees only the
   drain port and checks a 32 ns end-to-end bound there, in one phase with the block idle.
 - Arming assumes the tester sends no pattern start between the CONTROL write and its
@@ -89,6 +93,9 @@ judges every level (`signoff help`). Only `SIGNOFF PASS` from `signoff` counts a
 | `make test-model` | the model's own tests |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make channel`, `make top` | the physical flow through detailed placement, into `build/` |
+| `make final` | both levels to GDS, the top with the routed partition's views (hours) |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, netlists, SPEF, the SDC of each mode, and the partition's LEF and Liberty (SS, TT, FF) |
+| `make signoff` | `signoff` on both levels, then the own checks (scan shift, four-state, flat timing, clock tree, utilization, SLVT share, hold buffers), each after its negative test |
 
 `build/` is a scratch folder; every result in it is rebuilt by `make` from the committed files.
 A stage reruns only when the content of its inputs changes.
@@ -103,7 +110,7 @@ A stage reruns only when the content of its inputs changes.
 | `tests/cases/` | generated bench cases (see `tests/cases/README.md`) |
 | `constraints/` | SDC by level and mode: `func`, `shift` and the flow's `impl` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | the project's own checks (floorplan, scan chains) |
+| `scripts/` | the project's own checks (floorplan, scan chains, simulations, flat timing, targets) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations per level |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records, with layout pictures |
