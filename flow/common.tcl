@@ -299,7 +299,7 @@ proc write_layout_picture {png} {
   puts $channel "die die [{*}$um [$block getDieArea]]"
   puts $channel "core core [{*}$um [$block getCoreArea]]"
   foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne "NULL" && [string match TAPCELL* [[$inst getMaster] getName]]} {
+    if {[$inst getMaster] ne "NULL" && [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
       continue
     }
     set path [split [$inst getName] /]

@@ -39,7 +39,7 @@ proc place_buffer {name master x y} {
 # A new buffer on net drives the given loads, which leave net.
 proc buffer_loads {net loads name master x y} {
   set inst [place_buffer $name $master $x $y]
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -292,7 +292,7 @@ foreach inst $srams sram_pin $sram_pins {
   set side [expr {$x < [micron [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]] ? -1.5 : 1.5}]
   set name sram_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   set buffer [place_buffer $name $::env(SRAM_CLOCK_BUFFER) [expr {$x + $side}] $y]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $sram_pin connect $output

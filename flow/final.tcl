@@ -2,6 +2,15 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $design_dir/routed.odb
 
+# NET NAMES
+# Verilog allows no net and instance of one name in one module.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # DATABASE AND DEF
 # Both are written ahead of extraction, which drops the router's patches.
 # The database is renamed into place last, so that it stands for the stage.

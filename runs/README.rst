@@ -91,6 +91,18 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - 4,233.3 um2 cells, 59.0% of the core
      - `channel_first_route.rst`_
 
+   * - First pass to GDS (top)
+     - ``fbc_top``
+     - GDS, whole sign-off run: slack, clocks, electrical and IR open
+     - -234.2 (clk_core)
+     - -21,470 (own flat timing)
+     - FF -14.6 (func)
+     - none (M5 to M7 not held back)
+     - 0
+     - 2,836.3 um2 cells, 58.9% of the top's own area
+     - `top_first_route.rst`_
+
+.. _top_first_route.rst: top_first_route.rst
 .. _channel_first_route.rst: channel_first_route.rst
 .. _channel_first_synthesis.rst: channel_first_synthesis.rst
 .. _top_first_placement.rst: top_first_placement.rst

@@ -75,3 +75,87 @@ the tree. The paths show long, slow nets: the root net that now feeds the four c
 
 Hold repair in this stage stopped with ``RSZ-0064`` after 15 buffers, since further fixes
 would have broken setup.
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing took 1,130 s on 12 threads with fill and extraction, and ended with no
+violation after its fourth optimization pass and no antenna violation. With extracted
+parasitics the top's registers see clk_core between 172.6 ps (the partitions' pins) and
+609.7 ps, nominal at SS. The final stage renames nets that share a name with an instance:
+the tree script had given its buffers and their output nets one name, which is legal in the
+database but not in Verilog, and both simulators stopped on the netlist.
+
+Sign-off
+--------
+
+``signoff run signoff/fbc_top.toml`` (6 threads, 19 minutes) reads the routed partition as its
+abstract and Liberty. Against the pending list of the placement stage it gave ``SIGNOFF FAIL``,
+every failure but the ones below being a row under which nothing failed any more: lock, size,
+design, bench, coverage, mutants, goals, placement, macros, grid, routing, LVS, DRC (0
+violations, 101 of 504 windows), equivalence, RTL, structure, corners, parasitics, SDC,
+constrained, exceptions, gate-level simulation and power passed, antenna is not applicable, and
+levels passed against the partition's ``SIGNOFF PASS``. What failed:
+
+- slack: setup -234.2 ps at SS in func (422 of 7,219 endpoints, ``u_chbuf3/read_sel[2]_reg``
+  to ``u_merge/wr_b_data[5]_reg``), hold -14.6 ps at FF in func and -12.8 ps in shift, output
+  hold -2.9 ps in shift.
+- clocks: clock-pin slew up to 198.6 ps at TT against 60 (67 of 3,049 pins).
+- electrical: 556 pins over the 320 ps slew limit at SS, one output at 94.9 fF against 92.2.
+- ir: 14.6% on VDD at ``clk_core_trunk_1``, placed at the core's east edge beside the band,
+  and 3.1% on VSS, against 2%.
+- crossings: the 33 scan-port crossings between the top's scan ports and the partitions'
+  chains had no entry. They are now listed in ``signoff/fbc_top.toml``.
+
+.. image:: img/fbc_top_routed.png
+   :width: 600
+
+Own checks
+----------
+
+``make`` ran each own check after its negative test on the final databases, netlists and
+parasitics of both levels (``build/signoff/own/``). Every negative test rejected its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift (Verilator)
+     - pass: 4 of 4 partition chains (1,512 to 1,513 flops), 20 of 20 top chains, of which
+       16 run through the partitions and 4 hold 758 flops each
+   * - Four-state (Icarus)
+     - fail: every channel's ``lw_valid`` and ``lw_credit`` unknown from the end of reset, and
+       the arm write never acknowledged; cause in ``signoff/pending`` (four_state)
+   * - Flat timing, 2 modes x 3 corners
+     - fail: func setup -234.2 ps at SS, func hold -24.1 ps at FF, shift hold -11.6, -28.1
+       and -45.9 ps at SS, TT and FF; clk_vecN and clk_ctl met everywhere
+   * - Clock tree, nominal at SS
+     - clk_core fails: 515.6 to 786.7 ps, skew 271.1 ps (derated 489.8 to 826.1 ps);
+       clk_vecN pass: 225.9 to 280.8 ps, skew 54.8 ps (derated 80.2 ps); no SDC sets a
+       clock-path slew limit
+   * - Utilization
+     - partition 59.0% of its core, top 58.9% of its own area (die core less the partitions)
+   * - SLVT share
+     - partition 2.68%, top 2.22%, against 35%
+   * - Hold buffers
+     - partition 6.55% (3,802, 277.2 um2: cross-domain 0.81%, scan chain 5.71%, other 0.03%);
+       top 15.47% (6,016, 438.6 um2: cross-domain 7.95%, SRAM 1.28%, scan chain 2.80%,
+       other 3.43%), against 8%
+
+The top's global-route stage log counts 15 hold buffers, yet the routed database holds 2,264
+more ``hold`` cells than the tree's. Where the remainder was inserted has not been traced.
+
+What follows for the next pass
+------------------------------
+
+- Route the top's clock nets on M5 to M7 only and give the clock gates and long branches a
+  buffer near their loads, so that the routed tree stays near its estimate.
+- Give the SRAM row's signals a way out that does not ride M6 alone: hand the banks' read data
+  to a first mux beside each SRAM pair, or open the row to the band.
+- Time the partition's fail-vector inputs in the flow from the clock at its pin, so that their
+  hold fixes sit inside the partition, which has room in its budget, rather than at the top.
+- Keep the clk_ctl scan delay between the top's clk_core registers and the partitions' clk_vec
+  registers, where the shift hops on both sides hold with the fewest buffers.
+- Mend the grid at the core's east edge beside the band, where a trunk buffer sees 14.6% of
+  drop.

@@ -76,6 +76,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ctl_n"]
 reason = "raw asynchronous resets into the top's own fbc_reset_sync"
 
+# The partitions' chains run from the top's scan ports straight to their
+# pins, and the top's own chains end on its scan_out ports.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan data from the tester into a partition's chain, shifted only with scan_en high in shift mode, when every register runs on scan_clk; in func the chain's first flop takes its functional input"
+
+[[crossing]]
+scheme = "other"
+from = ["u_channel*.scan_out", "u_regs.running[1]_reg"]
+to = ["scan_out"]
+reason = "last flop of a chain to its scan_out port, read by the tester only in shift mode"
+
 # One lockup latch where a chain passes from one clock's flops to another's,
 # so that the shift path holds across the two trees. Its chain number follows
 # where the smaller domain's flops are placed.

@@ -9,13 +9,14 @@ keeps a ping-pong pattern directory in two 256x32 SRAMs and drains the log on a 
 valid/ready port. It is built in ASAP7 with clk_core at 1.25 GHz, clk_vec0-3 at 1.0 GHz and
 clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
-![Partition after routing](runs/img/fbc_channel_routed.png)
+![Top level after routing](runs/img/fbc_top_routed.png)
 
 ## Targets and results
 
 The partition's figures come from its whole sign-off run on the routed layout
-(`runs/channel_first_route.rst`, scripts of commit e490a22), the top's from its first routed
-pass (`runs/top_first_route.rst`). Earlier figures name their run.
+(`runs/channel_first_route.rst`, scripts of commit e490a22), the top's and the hierarchy's from
+the top's first routed pass, its sign-off run and the own checks (`runs/top_first_route.rst`,
+scripts of the commit that added that record). Earlier figures name their run.
 
 | Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
 |---|---|---|---|
@@ -24,13 +25,15 @@ pass (`runs/top_first_route.rst`). Earlier figures name their run.
 | About 24,000 and 16,000 cells | 22,688 synthesized (`FIFO_DEPTH` 32) | 15,917 synthesized, besides SRAMs and partitions | `runs/placement_stitched.rst` |
 | Starting utilization 52% and 54% | 52.4%, core 59.616 x 121.500 um (59.0% routed) | 54.1% of the top's own area | `runs/placement_stitched.rst` |
 | Top about 2:1, channels at most 12 um | | 1.57:1, die 272.592 x 173.880 um (missed); channels 6.048 um | `runs/placement_stitched.rst` |
-| Setup and hold, both modes, SS, TT and FF | met: setup +35.2 ps (SS), hold +2.0 ps (FF) | missed, see Status | `runs/channel_first_route.rst`, `runs/top_first_route.rst` |
-| clk_vec insertion at most 350 ps, skew at most 80 ps | 223.6 to 279.5 ps, 55.9 ps (nominal, SS) | | `runs/channel_first_route.rst` |
-| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.1 to 177.0 ps | 451 to 822 ps at the top's registers after global routing (missed) | `runs/top_first_route.rst` |
-| Hold buffers under 8% of standard-cell area | 6.5% (3,802 buffers) | 9.56% after the tree (missed) | own hold-buffer report, `runs/top_first_route.rst` |
-| SLVT at most 35% of cells | 2.6% | 2.2% | flow cell reports |
-| Static IR drop at most 3% per rail | 0.109% (partition's share 1%) | | partition sign-off |
-| DRC, LVS, routing | pass | | partition sign-off |
+| Setup and hold, both modes, SS, TT and FF | met: setup +35.2 ps (SS), hold +2.0 ps (FF) | missed: setup -234.2 ps (SS), hold -14.6 ps (FF); flat -234.2 and -45.9 ps | sign-off runs, own flat timing |
+| clk_vec insertion at most 350 ps, skew at most 80 ps | 223.6 to 279.5 ps, 55.9 ps | flat: 225.9 to 280.8 ps, 54.8 ps | own clock-tree report (nominal, SS) |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.1 to 177.0 ps | flat: 515.6 to 786.7 ps, 271.1 ps (missed) | own clock-tree report (nominal, SS) |
+| Hold buffers under 8% of standard-cell area | 6.55% (3,802 buffers) | 15.47% (6,016 buffers, missed) | own hold-buffer report |
+| SLVT at most 35% of cells | 2.68% | 2.22% | own SLVT report |
+| Static IR drop at most 3% per rail (shared between levels) | 0.109% against the partition's 1% | 14.6% on VDD, 3.1% on VSS against the top's 2% (missed) | sign-off runs |
+| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | pass | sign-off runs |
+| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
+| No control output unknown after reset (four-state) | | missed: `lw_valid`, `lw_credit` of every channel | own four-state simulation |
 | Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | whole sign-off runs |
 
 ## Status
@@ -43,10 +46,12 @@ signoff/fbc_channel.toml` gives `SIGNOFF PASS fbc_channel` on its routed layout.
 
 Open:
 
-- The top is not signed off. Its first routed pass misses setup and hold: the routed clock
-  nets came out far slower than the tree's estimate (clk_core 451 to 822 ps at the top's
-  registers), the SRAM row leaves M6 as the only horizontal layer over the macros, and the
-  top pays with hold buffers for the partition's clk_vec insertion on every fail-vector bit.
+- The top is not signed off. Its first routed pass reached GDS with no DRC, LVS or routing
+  fault, and its whole sign-off run leaves slack, clock slew, electrical and IR drop open
+  (`SIGNOFF OPEN fbc_top`). The routed clock nets came out far slower than the tree's
+  estimate (clk_core up to 787 ps and 271 ps of skew in flat timing), the SRAM row leaves M6
+  as the only horizontal layer over the macros, and the top pays with hold buffers for the
+  partitions' clk_vec insertion on every fail-vector bit (15.47% against 8%).
   `runs/top_first_route.rst` gives the figures and the fixes that follow.
 - The four-state gate-level run fails: `hold_vec`, `wait_vec` and `flush_pending` of
   `fbc_ch_fifo` have no reset, and their unknown start value keeps every channel's `lw_valid`
@@ -57,6 +62,10 @@ Open:
   and the top's own area started at 47.5%, under its 54% target
   (`runs/top_first_placement.rst`). The utilization targets are held and the partition is made
   taller, which gives 1.57:1; the specification's Floorplan section gives the arithmetic.
+- `make signoff` has not yet been run from a clean checkout. The runs recorded here were made
+  stage by stage in one build folder, and two scripts changed after the layouts they describe
+  without changing them: the layout picture leaves filler cells out, and the top's tree script
+  names its new nets apart from its buffers (the final stage renamed them for this pass).
 - `signoff/pending` lists what is open for sign-off, with its figures.
 
 Known weaknesses:
