@@ -107,6 +107,38 @@ levels passed against the partition's ``SIGNOFF PASS``. What failed:
 - crossings: the 33 scan-port crossings between the top's scan ports and the partitions'
   chains had no entry. They are now listed in ``signoff/fbc_top.toml``.
 
+A second whole run, with the pending list brought to these items and the scan-port crossings
+listed, gives ``SIGNOFF OPEN fbc_top (not signed off): 26 passed; open: ir, slack, clocks,
+electrical``, with levels passing against the partition's run. Its slack:
+
+.. list-table:: Top sign-off slack (ns), second whole run
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -0.234
+     - +0.010
+     - +0.120
+     - +0.026
+     - +0.011
+     - -0.015
+   * - shift
+     - +1.418
+     - +1.695
+     - +1.709
+     - +0.026
+     - +0.011
+     - -0.013
+
+Sign-off's mean clk_core arrival at the top's registers is 589 ps at SS, with 254.6 ps of
+skew, and the power on the workload is 79.9 mW at TT, the four partitions included.
+
 .. image:: img/fbc_top_routed.png
    :width: 600
 
