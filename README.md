@@ -16,7 +16,7 @@ clk_ctl at 100 MHz, in the modes `func` and `shift`.
 The partition's figures come from its whole sign-off run on the routed layout
 (`runs/channel_first_route.rst`, scripts of commit e490a22), the top's and the hierarchy's from
 the top's first routed pass, its sign-off run and the own checks (`runs/top_first_route.rst`,
-scripts of the commit that added that record). Earlier figures name their run.
+scripts of commit c56d9e3). Earlier figures name their run.
 
 | Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
 |---|---|---|---|
