@@ -182,7 +182,10 @@ What follows for the next pass
 ------------------------------
 
 - Route the top's clock nets on M5 to M7 only and give the clock gates and long branches a
-  buffer near their loads, so that the routed tree stays near its estimate.
+  buffer near their loads, so that the routed tree stays near its estimate. A probe outside
+  the flow (the same tree, global routing without repair, clock layers M5 to M7) gave
+  clk_core 367.9 to 707.4 ps and setup -187.0 ps at SS, against -220.8 ps before repair in
+  the run above: better, not enough alone.
 - Give the SRAM row's signals a way out that does not ride M6 alone: hand the banks' read data
   to a first mux beside each SRAM pair, or open the row to the band.
 - Time the partition's fail-vector inputs in the flow from the clock at its pin, so that their
