@@ -62,9 +62,9 @@ Open:
   and the top's own area started at 47.5%, under its 54% target
   (`runs/top_first_placement.rst`). The utilization targets are held and the partition is made
   taller, which gives 1.57:1; the specification's Floorplan section gives the arithmetic.
-- `make signoff` has not yet been run from a clean checkout. The runs recorded here were made
-  stage by stage in one build folder, and two scripts changed after the layouts they describe
-  without changing them: the layout picture leaves filler cells out, and the top's tree script
+- `make final`, `make handoff` and `make signoff` have not yet been run from a clean checkout.
+  The runs recorded here were made stage by stage in one build folder, and two scripts changed
+  after the layouts they describe without changing them: the layout picture leaves filler cells out, and the top's tree script
   names its new nets apart from its buffers (the final stage renamed them for this pass).
 - `signoff/pending` lists what is open for sign-off, with its figures.
 
