@@ -55,8 +55,10 @@ Open:
   `runs/top_first_route.rst` gives the figures and the fixes that follow.
 - The four-state gate-level run fails: `hold_vec`, `wait_vec` and `flush_pending` of
   `fbc_ch_fifo` have no reset, and their unknown start value keeps every channel's `lw_valid`
-  and `lw_credit` unknown in a four-state simulation. The RTL change (reset values 1, 0, 0) and
-  the rebuild of both levels that it needs are the next work, and the RTL is not frozen yet.
+  and `lw_credit` unknown in a four-state simulation. Reset values of 1, 0, 0 made the run pass
+  in a forced simulation, but a reset straight into the hold can meet a stale acknowledge from
+  the last round, which the FIFO's three-flag handshake exists to avoid. The RTL change, its
+  reset runs and the rebuild of both levels are the next work, and the RTL is not frozen yet.
 - The top is 1.57:1, not about 2:1. The partition came out at 3,759 um2 of cells after the scan
   swap, against the plan's estimate of 2,900. At the plan's partition aspect the die was 2.09:1
   and the top's own area started at 47.5%, under its 54% target
