@@ -591,8 +591,9 @@ side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 2. The core side sees ``hold_vec``, stops reading, clears its read pointer (binary and Gray) and
    sets ``ack_core``.
 3. The vector side sees ``ack_core`` and clears its write pointer.
-4. Once its reset has been released, its write pointer is 0 and the synchronized read pointer
-   reads 0, the vector side drops ``hold_vec`` and waits for ``ack_core`` to fall.
+4. Once its reset has been released, its write pointer has been cleared in the cycle before and
+   the synchronized read pointer reads 0, the vector side drops ``hold_vec`` and waits for
+   ``ack_core`` to fall.
 5. The core side sees ``hold_vec`` fall and drops ``ack_core`` once the synchronized write pointer
    and its own read pointer are both 0.
 6. The vector side sees ``ack_core`` fall, writes the restart marker into the first entry and runs
@@ -601,16 +602,18 @@ side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 The core side reads only while ``hold_core``, ``ack_core`` and the synchronized ``hold_vec`` are
 all 0, so it resumes after step 5 and finds the restart marker as its first word.
 
-``rst_core_n`` sets ``hold_core``, which falls at the first ``ack_core`` after the core reset ends.
-The vector side enters step 1 whenever it sees ``hold_core`` (a level, not an edge) and runs the
-same round. While the core reset lasts, the core side drops ``ack_core`` at step 5 without the
-pointer check, and the vector side, still seeing ``hold_core``, starts a new round at step 6
-instead of writing a marker. Rounds repeat until ``hold_core`` has fallen.
+``rst_core_n`` sets ``hold_core`` and keeps ``ack_core`` low. The vector side enters step 1
+whenever it sees ``hold_core`` (a level, not an edge), and its round waits at step 3 until the
+core reset has ended. ``hold_core`` falls at the first ``ack_core`` after the core reset, which
+is always raised for a hold that the core side has seen.
 
 Every request is a level that stays until a round has served it. A reset, ``RESTART`` or
 ``hold_core`` that arrives while the vector side waits for ``ack_core`` to fall is held and starts
 a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
-release the new one. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
+release the new one. A vector reset that sees ``ack_core`` low enters step 1 at once. From every
+state the round logic would reach the same state at that edge, but this path does not read the
+present state, so the flags of the vector side leave an unknown start state there and four-state
+simulation resolves them. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
 that cleared the write pointer could otherwise show the read side an empty FIFO a cycle before its
 hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
 reset. The credit counter is reset to 4 by ``rst_core_n`` only.

@@ -96,9 +96,18 @@ module fbc_ch_fifo #(
   assign flush_request = vec_rst | restart | hold_core_sync;
 
   // A release needs both pointers at zero as seen from this side, and an
-  // acknowledge that was raised for this hold.
+  // acknowledge that was raised for this hold. The write pointer is compared
+  // only once it has been cleared in the cycle before, so the first round
+  // after power-up never reads its unknown start value.
+  logic write_clear_last;
+
   assign write_clear = hold_vec & ack_core_sync;
-  assign hold_release = write_clear & (write_bin == PTR_ZERO) & (read_gray_sync == PTR_ZERO) & ~vec_rst;
+  assign hold_release = write_clear & write_clear_last & (write_bin == PTR_ZERO)
+                      & (read_gray_sync == PTR_ZERO) & ~vec_rst;
+
+  always_ff @(posedge vec_clk) begin
+    write_clear_last <= write_clear;
+  end
 
   assign fifo_full = write_gray == {~read_gray_sync[PTR_WIDTH-1:PTR_WIDTH-2], read_gray_sync[PTR_WIDTH-3:0]};
   assign fifo_wr_ready = vec_running & ~fifo_full & ~flush_request;
@@ -115,10 +124,18 @@ module fbc_ch_fifo #(
   // A reset or restart that arrives while waiting is held in flush_pending and
   // starts a new hold only after ack_core has fallen. Raising hold_vec at once
   // could let a stale acknowledge from the last round release it before the
-  // core side has seen it. Unknown and illegal states take the last branch, so
-  // a reset from any state ends in a hold.
+  // core side has seen it. Illegal states take the last branch, so a reset from
+  // any state ends in a hold.
+  //
+  // A reset that sees ack_core low enters the hold directly. In every state
+  // the branches below give the same next state then (the FIFO reset proof
+  // compares the two), but this one does not depend on the present state, so
+  // the handshake leaves an unknown start state at the first such edge.
   always_ff @(posedge vec_clk) begin
-    if (vec_running) begin
+    if (vec_rst & ~ack_core_sync) begin
+      hold_vec <= 1'b1;
+      wait_vec <= 1'b0;
+    end else if (vec_running) begin
       if (flush_request) begin
         hold_vec <= 1'b1;
       end
@@ -202,12 +219,15 @@ module fbc_ch_fifo #(
   end
 
   // ack_core follows hold_vec. It falls only once the vector pointer reads zero
-  // here, so reading restarts from a consistent pair. In reset the pointer check
-  // is skipped because hold_core forces one more round anyway.
+  // here, so reading restarts from a consistent pair. It stays low through the
+  // core reset, so a round waits for the reset to end, and the first
+  // acknowledge after it, which releases hold_core, is always a fresh one.
   always_ff @(posedge core_clk) begin
-    if (hold_vec_sync) begin
+    if (core_rst) begin
+      ack_core <= 1'b0;
+    end else if (hold_vec_sync) begin
       ack_core <= 1'b1;
-    end else if (core_rst | ((write_gray_sync == PTR_ZERO) & (read_bin == PTR_ZERO))) begin
+    end else if ((write_gray_sync == PTR_ZERO) & (read_bin == PTR_ZERO)) begin
       ack_core <= 1'b0;
     end
   end
