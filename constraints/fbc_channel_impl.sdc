@@ -17,6 +17,15 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # source trees on every path, so the two are made exclusive.
 set_clock_groups -logically_exclusive -group [get_clocks {clk_vec clk_core}] -group [get_clocks scan_clk]
 
+# DESIGN RULES
+# The flow's repairs hold every slew to 150 ps, well inside the library's
+# 320 ps, because a slow edge costs the next stage more than the buffer that
+# sharpens it. Sign-off judges the library's limits, and the timing views
+# are written without this one.
+if {![info exists ::fbc_timing_view]} {
+  set_max_transition 150 [current_design]
+}
+
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

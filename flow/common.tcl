@@ -72,6 +72,18 @@ proc set_parasitics_model {} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# HOLD REPAIR
+# Hold is fixed with the kit's delay cells, which give about 1.7 times the
+# delay of a BUFx2 for their area at FF. They stay out of every other repair,
+# which would take their weak drive for a buffer.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent 40
+  set_dont_use $delay_cells
+}
+
 # CHECKS
 # Before the cells are legal, the grid is checked on its own.
 proc check_supply_pins {{legal 1}} {

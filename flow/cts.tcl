@@ -50,8 +50,7 @@ set before_hold [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent 40
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -155,10 +155,14 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+set tree_options {}
+if {$::env(CTS_BUF_DISTANCE) > 0} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -clk_nets [lmap net $tree_nets {$net getName}] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

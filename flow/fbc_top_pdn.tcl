@@ -27,12 +27,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
 # The core M5 straps run over the macros and drop onto their M4 stripes.
+# No halo below them, so that the straps cross the band's rows unbroken
+# (halos are given left, bottom, right, top).
 define_pdn_grid -macro -name sram -voltage_domains CORE -cells {fakeram_256x64 fakeram7_256x32} \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 0.0 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # PARTITIONS
 # A partition's supply pins are its M5 straps, reached from the M6 straps.
+# The band above the partitions and the strip below them are two microns
+# and four microns tall. With a halo of 1.2 there, the core straps left
+# their rows joined only through the rails, and the band dropped 14%.
 define_pdn_grid -macro -name partition -voltage_domains CORE -cells $::env(PARTITION) \
-  -halo {1.2 1.2 1.2 1.2}
+  -halo {1.2 0.3 1.2 0.3}
 add_pdn_connect -grid partition -layers {M5 M6}

@@ -39,12 +39,13 @@ foreach corner $::env(CORNERS) {
 
 # REPAIR ON ROUTED WIRES
 # Repairs move cells, so the touched nets are routed again incrementally.
+# Slew and capacitance are repaired with a margin, since extraction after
+# detailed routing reads the long nets of the top slower than global routing.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent 40
+repair_hold
 detailed_placement
 check_placement -verbose
 tee -quiet -file $reports/global_route_incremental.txt { global_route -end_incremental -verbose }
@@ -54,8 +55,7 @@ tee -quiet -file $reports/global_route_incremental.txt { global_route -end_incre
 # undid part of its hold fixes, so hold is repaired once more on the new routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-  -max_buffer_percent 40
+repair_hold
 detailed_placement
 check_placement -verbose
 tee -quiet -append -file $reports/global_route_incremental.txt { global_route -end_incremental -verbose }
