@@ -73,15 +73,24 @@ proc set_parasitics_model {} {
 }
 
 # HOLD REPAIR
-# Hold is fixed with the kit's delay cells, which give about 1.7 times the
-# delay of a BUFx2 for their area at FF. They stay out of every other repair,
-# which would take their weak drive for a buffer.
-proc repair_hold {} {
-  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+# Hold is fixed with the kit's delay cells, which every other repair leaves
+# out, since it would take their weak drive for a buffer. HB1xp67 gives the
+# delay of a BUFx2 in four fifths of its area. A level whose misses run to
+# 100 ps and more first brings them to HOLD_COARSE_SLACK_PS with HB4xp67,
+# which gives 1.7 times a BUFx2's delay for its area at FF, and then closes
+# the rest with HB1xp67.
+proc repair_hold_with {cells margin} {
+  set delay_cells [get_lib_cells $cells]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
-    -max_buffer_percent 40
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_MARGIN_PS) -max_buffer_percent 40
   set_dont_use $delay_cells
+}
+
+proc repair_hold {} {
+  if {$::env(HOLD_COARSE_CELLS) ne ""} {
+    repair_hold_with $::env(HOLD_COARSE_CELLS) [expr {-$::env(HOLD_COARSE_SLACK_PS)}]
+  }
+  repair_hold_with $::env(HOLD_DELAY_CELLS) $::env(HOLD_MARGIN_PS)
 }
 
 # CHECKS

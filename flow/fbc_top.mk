@@ -101,21 +101,34 @@ PDN_TCL ?= $(FLOW_DIR)/fbc_top_pdn.tcl
 SDC_FILE          ?= constraints/fbc_top_impl.sdc
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
-MIN_CLOCK_LAYER   ?= M4
+# Clock nets route on M5 to M7, where the tree's wire estimate was made. On
+# M4 and below the routed clk_core came out up to 370 ps later than the tree.
+MIN_CLOCK_LAYER   ?= M5
 CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.62
 PLACE_SETUP_REPAIR := 1
+
+# HOLD REPAIR
+# The fail-vector inputs miss hold by about 150 ps at FF (the partitions'
+# clk_vec insertion), so they first take HB4xp67.
+HOLD_COARSE_CELLS := */HB4xp67_*
 
 # CLOCK TREE
 # The trunks, branches, SRAM clock buffers and balancing delays are placed by
 # the level's own script. Delays go in as BUFx2, about 15 ps each at SS.
 CTS_SCRIPTS        := $(FLOW_DIR)/fbc_top_cts.tcl $(FLOW_DIR)/cts_repair.tcl
+# Leaf clusters of 20 within 30 um gave leaf nets up to 80 um long in the
+# north band, with 450 ps of slew at the far end.
+CTS_CLUSTER_SIZE     := 12
+CTS_CLUSTER_DIAMETER := 15
 CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
 SRAM_CLOCK_BUFFER  ?= BUFx4_ASAP7_75t_$(PRIMARY_VT)
 SRAM_CLOCK_LEAD_PS ?= 20
 CTS_BUF_DISTANCE   ?= 0
-CTS_LEVEL_SETTINGS := $(foreach var,CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS CTS_BUF_DISTANCE, $(var)=$($(var)))
-export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS CTS_BUF_DISTANCE
+CLOCK_MAX_WIRE_UM  ?= 100
+CLOCK_TRUNK_STEP_UM ?= 35
+CTS_LEVEL_SETTINGS := $(foreach var,CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS CTS_BUF_DISTANCE CLOCK_MAX_WIRE_UM CLOCK_TRUNK_STEP_UM, $(var)=$($(var)))
+export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS CTS_BUF_DISTANCE CLOCK_MAX_WIRE_UM CLOCK_TRUNK_STEP_UM
 
 # GLOBAL ROUTING
 # The SRAM row leaves M6 as the only horizontal layer over the macros, and

@@ -92,11 +92,19 @@ set band_y [expr {($partition_top + $sram_bottom) / 2}]
 set center_x [expr {[micron [expr {[$die xMin] + [$die xMax]}]] / 2}]
 set entry_x [expr {[micron [$core xMax]] - 1.5}]
 set entry_y [expr {[micron [$core yMax]] - 2.0}]
-set trunk_points [list \
-  [list $entry_x $entry_y] \
-  [list $entry_x $band_y] \
-  [list [expr {($entry_x + $center_x) / 2}] $band_y] \
-  [list $center_x $band_y]]
+# A buffer stands at the entry and then at most CLOCK_TRUNK_STEP_UM apart
+# along each leg.
+proc trunk_leg {x0 y0 x1 y1} {
+  set count [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / $::env(CLOCK_TRUNK_STEP_UM))))}]
+  set points {}
+  for {set step 1} {$step <= $count} {incr step} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $step / double($count)}] \
+                         [expr {$y0 + ($y1 - $y0) * $step / double($count)}]]
+  }
+  return $points
+}
+set trunk_points [concat [list [list $entry_x $entry_y]] \
+  [trunk_leg $entry_x $entry_y $entry_x $band_y] [trunk_leg $entry_x $band_y $center_x $band_y]]
 
 # The core mux sits just north of the centre, where the trunk ends, and
 # clk_core's own tree starts there.
@@ -125,12 +133,25 @@ proc build_trunk {port name offset keep} {
 set core_center [build_trunk clk_core clk_core 0.0 {}]
 set scan_center [build_trunk scan_clk scan_clk 1.0 [list [$ctl_mux findITerm B1]]]
 
-foreach inst $partitions {
-  set index [string index [$inst getName] end]
-  foreach {pin center} [list clk_core $core_center scan_clk $scan_center] {
-    set iterm [$inst findITerm $pin]
-    lassign [pin_center $iterm] x y
-    buffer_loads $center [list $iterm] ${pin}_branch_$index $trunk_buffer $x [expr {$y + 1.0}]
+# BRANCHES
+# The centre net feeds the top's clock mux and one splitter on each side,
+# midway between that side's two partition pins. Each splitter drives a
+# branch buffer at each of its partitions' pins.
+foreach {pin center} [list clk_core $core_center scan_clk $scan_center] {
+  foreach side {west east} {
+    set side_insts [lmap inst $partitions {
+      lassign [pin_center [$inst findITerm $pin]] x y
+      expr {($side eq "west") == ($x < $center_x) ? $inst : [continue]}
+    }]
+    set pins [lmap inst $side_insts {$inst findITerm $pin}]
+    set xs [lmap iterm $pins {lindex [pin_center $iterm] 0}]
+    set split_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set split [buffer_loads $center {} ${pin}_split_$side $trunk_buffer $split_x $band_y]
+    foreach inst $side_insts iterm $pins {
+      set index [string index [$inst getName] end]
+      lassign [pin_center $iterm] x y
+      buffer_loads $split [list $iterm] ${pin}_branch_$index $trunk_buffer $x [expr {$y + 1.0}]
+    }
   }
 }
 
@@ -316,6 +337,12 @@ foreach inst $srams sram_pin $sram_pins {
     [$inst getName] [[lindex $best 0] getName] [lindex $best 1] [llength $registers]]
 }
 
+# LONG CLOCK WIRES
+# The clock gates and the SRAM buffers now hang on nets far from them, whose
+# wires the tree's own repair never saw.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
+
 # BALANCE AGAINST THE PARTITIONS
 # The partitions' registers see the branch arrival at their pin plus the
 # partition's own insertion, which its timing view gives. Delay buffers in
@@ -347,8 +374,8 @@ proc balance {iterm clock sinks partition_pin insertion name} {
   set partition_names [lmap inst $::partitions {$inst getName}]
   set step 15.0
   set count 0
+  set arrivals [capture_arrivals $clock]
   while {$count < 24} {
-    set arrivals [capture_arrivals $clock]
     set top [mean [arrivals_of $arrivals $sinks]]
     set target [expr {[mean [arrivals_of $arrivals $partition_names]] + $insertion}]
     puts [format "%s: %d delay buffers, top registers %.1f ps, partition registers %.1f ps" $name $count $top $target]
@@ -362,15 +389,19 @@ proc balance {iterm clock sinks partition_pin insertion name} {
       set pins [lmap inst $::partitions {$inst findITerm $partition_pin}]
       set before $target
     }
-    foreach pin $pins {
-      lassign [pin_center $pin] x y
-      set index [lsearch -exact $pins $pin]
-      buffer_loads [$pin getNet] [list $pin] ${name}_${count}_$index $::delay_buffer $x [expr {$y + 2.0}]
+    # The buffers that the last step's delay calls for go in as one chain.
+    set batch [expr {min(24 - $count, max(1, int(round(abs($top - $target) / $step))))}]
+    for {set link 0} {$link < $batch} {incr link} {
+      foreach pin $pins {
+        lassign [pin_center $pin] x y
+        set index [lsearch -exact $pins $pin]
+        buffer_loads [$pin getNet] [list $pin] ${name}_${count}_$index $::delay_buffer $x [expr {$y + 2.0}]
+      }
+      incr count
     }
-    incr count
     set arrivals [capture_arrivals $clock]
     set after [expr {$top < $target ? [mean [arrivals_of $arrivals $sinks]] : [mean [arrivals_of $arrivals $partition_names]] + $insertion}]
-    set step [expr {max(5.0, abs($after - $before))}]
+    set step [expr {max(5.0, abs($after - $before) / $batch)}]
   }
 }
 

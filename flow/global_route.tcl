@@ -28,9 +28,11 @@ foreach entry $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
-tee -quiet -file $reports/global_route_congestion.txt {
-  global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
-}
+# The report path is substituted here: inside braces the router kept the
+# literal text, and the incremental routes that write their own markers
+# to it later stopped with ODB-0269.
+tee -quiet -file $reports/global_route_congestion.txt [list global_route -congestion_iterations 50 \
+  -congestion_report_file $reports/global_route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
   report_clock_slack $reports/global_route_before_repair_slack_$corner.txt max $corner
