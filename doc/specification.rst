@@ -586,8 +586,9 @@ reset and on every ``RESTART``. Three flags cross between the sides, each throug
 ``fbc_sync``: ``hold_vec`` from the vector side, and ``hold_core`` and ``ack_core`` from the core
 side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 
-1. The vector side sets ``hold_vec`` at the first ``clk_vec`` edge of the reset, or at the end of
-   the ``RESTART`` pulse, and stops writing. ``STATUS`` bit 2 falls.
+1. The vector side sets ``hold_vec`` at the first ``clk_vec`` edge after its reset, or at the end
+   of the ``RESTART`` pulse, and stops writing. ``STATUS`` bit 2 falls at the first edge of the
+   reset or with ``hold_vec``.
 2. The core side sees ``hold_vec``, stops reading, clears its read pointer (binary and Gray) and
    sets ``ack_core``.
 3. The vector side sees ``ack_core`` and clears its write pointer.
@@ -602,18 +603,21 @@ side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 The core side reads only while ``hold_core``, ``ack_core`` and the synchronized ``hold_vec`` are
 all 0, so it resumes after step 5 and finds the restart marker as its first word.
 
-``rst_core_n`` sets ``hold_core`` and keeps ``ack_core`` low. The vector side enters step 1
-whenever it sees ``hold_core`` (a level, not an edge), and its round waits at step 3 until the
-core reset has ended. ``hold_core`` falls at the first ``ack_core`` after the core reset, which
-is always raised for a hold that the core side has seen.
+``rst_core_n`` sets ``hold_core``, which falls at the first ``ack_core`` after the core reset ends.
+The vector side enters step 1 whenever it sees ``hold_core`` (a level, not an edge) and runs the
+same round. While the core reset lasts, the core side drops ``ack_core`` at step 5 without the
+pointer check, and the vector side, still seeing ``hold_core``, starts a new round at step 6
+instead of writing a marker. Rounds repeat until ``hold_core`` has fallen.
 
 Every request is a level that stays until a round has served it. A reset, ``RESTART`` or
 ``hold_core`` that arrives while the vector side waits for ``ack_core`` to fall is held and starts
 a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
-release the new one. A vector reset that sees ``ack_core`` low enters step 1 at once. From every
-state the round logic would reach the same state at that edge, but this path does not read the
-present state, so the flags of the vector side leave an unknown start state there and four-state
-simulation resolves them. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
+release the new one. A vector reset parks the vector side in that waiting state with the request
+held, whatever its state, so that four-state simulation leaves no flag unknown. While it waits
+so, it clears its write pointer on a high ``ack_core``. The core side holds then, because its
+acknowledge falls only once it reads the write pointer at zero and nothing is written while
+waiting. Without that clear, a reset during a round, after ``ack_core`` rose and before the
+pointer was cleared, would wait for ``ack_core`` to fall forever. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
 that cleared the write pointer could otherwise show the read side an empty FIFO a cycle before its
 hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
 reset. The credit counter is reset to 4 by ``rst_core_n`` only.
@@ -858,7 +862,9 @@ Pins
   ``scan_clk``, ``test_mode`` and ``scan_en``, then ``cfg_*``.
 
 Signals route on M2 to M5 in the partitions and on M2 to M7 at the top, and M1 holds the cell
-pins and rails. Clock nets use M4 and M5 at both levels. The top routes over the partitions and
+pins and rails. Clock nets use M4 and M5 in the partitions and M5 to M7 at the top, the layers on
+which the tree's wires are estimated. On M4 and below the top's routed ``clk_core`` came out up to
+370 ps later than its tree. The top routes over the partitions and
 the SRAMs (whose obstructions stop at M4) on M6 and M7. M8 and M9 carry power only.
 
 Power grid
@@ -866,7 +872,11 @@ Power grid
 
 The partition grid has M1 and M2 rails, with M3 and M5 straps. Its M5 straps are its power pins.
 The top has rails and M5 straps in its own rows, M6 and M7 straps over the whole die that land on
-the partitions' M5 pins and on the SRAMs' M4 supply stripes, and wide M8 and M9 straps. VDD and
+the partitions' M5 pins and on the SRAMs' M4 supply stripes, and wide M8 and M9 straps. The band
+gap (2.010 um) and the south strip (4.05 um) are too low for an M6 strap of their own, so the top's
+M5 straps must cross them unbroken. The grid keeps 0.3 um from the partitions' north and south
+edges and none below the SRAMs. With the 1.2 um halo of the first layout, the band's rows were
+joined to the grid through their rails only and dropped 14%. VDD and
 VSS bumps on M9 on a 40 um grid (7 columns by 4 rows over the 272.6 × 173.9 um die, the two nets
 alternating) are the sources for the drop analysis.
 
@@ -918,8 +928,10 @@ well inside the 600 ps target. We build for a window of 300 to 380 ps at every s
 sinks included, with the drain output registers at its early end. That keeps 20 ps of the skew
 target in reserve.
 
-- The tree is a placed trunk from the northeast entry along the band to the die centre, with one
-  branch to each partition's ``clk_core`` pin and local trees for the top's sinks.
+- The tree is a placed trunk from the northeast entry along the band to the die centre, with a
+  BUFx12 at most 35 um apart. At the centre it feeds the top's clock mux and one splitter on
+  each side, midway between that side's partition pins, and each splitter drives a branch buffer
+  at each of its partitions' ``clk_core`` pins. Local trees serve the top's sinks.
 - The top delivers ``clk_core`` to every partition pin at 250 to 300 ps. The partition's own
   ``clk_core`` tree (clock mux, FIFO read side, output register, about 100 sinks near its north
   edge) adds 50 to 80 ps with less than 30 ps of skew.
@@ -927,7 +939,7 @@ target in reserve.
 - Each SRAM clock pin is driven from its own buffer, tapped one level above the bank-register
   leaves, so the macro sees the edge about 20 ps early. This buys SRAM input hold at the fast
   corner, where the typical-only model keeps its 50 ps hold time, and read-path setup. The input
-  setup paths have over 500 ps to spare. Delay cells are allowed on SRAM input nets only.
+  setup paths have over 500 ps to spare.
 - The registers of one port interface stay within 30 ps of their mean arrival.
 
 clk_vec

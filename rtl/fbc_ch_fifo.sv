@@ -101,7 +101,10 @@ module fbc_ch_fifo #(
   // after power-up never reads its unknown start value.
   logic write_clear_last;
 
-  assign write_clear = hold_vec & ack_core_sync;
+  // A wait that a reset has left pending may clear the pointer too. The core
+  // side holds then, since its acknowledge falls only once it reads the
+  // pointer at zero, and nothing is written while waiting.
+  assign write_clear = (hold_vec | (wait_vec & flush_pending)) & ack_core_sync;
   assign hold_release = write_clear & write_clear_last & (write_bin == PTR_ZERO)
                       & (read_gray_sync == PTR_ZERO) & ~vec_rst;
 
@@ -124,17 +127,13 @@ module fbc_ch_fifo #(
   // A reset or restart that arrives while waiting is held in flush_pending and
   // starts a new hold only after ack_core has fallen. Raising hold_vec at once
   // could let a stale acknowledge from the last round release it before the
-  // core side has seen it. Illegal states take the last branch, so a reset from
-  // any state ends in a hold.
-  //
-  // A reset that sees ack_core low enters the hold directly. In every state
-  // the branches below give the same next state then (the FIFO reset proof
-  // compares the two), but this one does not depend on the present state, so
-  // the handshake leaves an unknown start state at the first such edge.
+  // core side has seen it. The domain reset therefore always parks the vector
+  // side in a pending wait, from any state, and the hold follows once the
+  // reset has ended and ack_core reads low. Illegal states take the last branch.
   always_ff @(posedge vec_clk) begin
-    if (vec_rst & ~ack_core_sync) begin
-      hold_vec <= 1'b1;
-      wait_vec <= 1'b0;
+    if (vec_rst) begin
+      hold_vec <= 1'b0;
+      wait_vec <= 1'b1;
     end else if (vec_running) begin
       if (flush_request) begin
         hold_vec <= 1'b1;
@@ -151,8 +150,10 @@ module fbc_ch_fifo #(
   end
 
   always_ff @(posedge vec_clk) begin
-    if (vec_waiting) begin
-      flush_pending <= flush_pending | vec_rst | restart;
+    if (vec_rst) begin
+      flush_pending <= 1'b1;
+    end else if (vec_waiting) begin
+      flush_pending <= flush_pending | restart;
     end else begin
       flush_pending <= 1'b0;
     end
@@ -219,15 +220,12 @@ module fbc_ch_fifo #(
   end
 
   // ack_core follows hold_vec. It falls only once the vector pointer reads zero
-  // here, so reading restarts from a consistent pair. It stays low through the
-  // core reset, so a round waits for the reset to end, and the first
-  // acknowledge after it, which releases hold_core, is always a fresh one.
+  // here, so reading restarts from a consistent pair. In reset the pointer check
+  // is skipped because hold_core forces one more round anyway.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      ack_core <= 1'b0;
-    end else if (hold_vec_sync) begin
+    if (hold_vec_sync) begin
       ack_core <= 1'b1;
-    end else if ((write_gray_sync == PTR_ZERO) & (read_bin == PTR_ZERO)) begin
+    end else if (core_rst | ((write_gray_sync == PTR_ZERO) & (read_bin == PTR_ZERO))) begin
       ack_core <= 1'b0;
     end
   end
