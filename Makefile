@@ -6,7 +6,7 @@ FLOW        := $(MAKE) -f flow/Makefile.flow NUM_THREADS=$(NUM_THREADS)
 TOP_CI      := $(FLOW) DESIGN=fbc_top PARTITION_STAGE=placed
 CI_OUT      := build/ci
 
-.PHONY: all model test-model channel top bench mutants early check-floorplan check-scan final handoff signoff ci clean
+.PHONY: all model test-model fifo channel top bench mutants early check-floorplan check-scan final handoff signoff ci clean
 
 all: top
 
@@ -15,6 +15,7 @@ all: top
 # and the targets that the sign-off command does not measure.
 include scripts/checks.mk
 include scripts/sim.mk
+include scripts/fifo.mk
 
 # REFERENCE MODEL
 model:
@@ -22,6 +23,11 @@ model:
 
 test-model:
 	$(PYTHON) -m pytest model -q
+
+# CHANNEL FIFO
+# The flush handshake's proof and randomized simulation, each after its
+# negative test.
+fifo: test-fifo-proof fifo-proof test-fifo-sim fifo-sim
 
 # PHYSICAL FLOW
 channel:
@@ -35,9 +41,10 @@ bench:
 	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --only lock,design,bench --out $(CI_OUT)/fbc_channel_bench
 	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --only lock,design,bench --out $(CI_OUT)/fbc_top_bench
 
+# From RTL freeze on, coverage is a bar on every landing too.
 mutants:
-	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fbc_channel_mutants
-	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fbc_top_mutants
+	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_channel_mutants
+	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_top_mutants
 
 early: top
 	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --early build/fbc_channel/placed.odb --out $(CI_OUT)/fbc_channel_early
@@ -91,7 +98,7 @@ signoff: handoff
 	done; \
 	exit $$status
 
-ci: test-model mutants
+ci: test-model mutants fifo
 	$(FLOW) DESIGN=fbc_channel flow-ci
 	$(MAKE) early check-floorplan check-scan
 

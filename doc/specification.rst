@@ -613,18 +613,24 @@ Every request is a level that stays until a round has served it. A reset, ``REST
 ``hold_core`` that arrives while the vector side waits for ``ack_core`` to fall is held and starts
 a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
 release the new one. A vector reset parks the vector side in that waiting state with the request
-held, whatever its state, so that four-state simulation leaves no flag unknown. While it waits
-so, it clears its write pointer on a high ``ack_core``. The core side holds then, because its
-acknowledge falls only once it reads the write pointer at zero and nothing is written while
-waiting. Without that clear, a reset during a round, after ``ack_core`` rose and before the
-pointer was cleared, would wait for ``ack_core`` to fall forever. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
+held, whatever its state, so that four-state simulation leaves no flag unknown. The park lasts seven
+``clk_vec`` edges beyond the reset, longer than the round trip of an acknowledge (two core edges of
+synchronizer, the ``ack_core`` flop and two vector edges, with a late capture on each side). A
+reset can cut a hold short, and the waiting branch must see an acknowledge raised for that hold
+before it raises a new one. While parked or waiting so, the vector side clears its write pointer on
+a high ``ack_core``. The core side holds then, because its acknowledge falls only once it reads the
+write pointer at zero, and nothing is written while waiting. Without that clear, a reset during a
+round, after ``ack_core`` rose and before the pointer was cleared, would wait for ``ack_core`` to
+fall forever. The reset of a domain never clears a FIFO pointer directly. A one-sided reset
 that cleared the write pointer could otherwise show the read side an empty FIFO a cycle before its
 hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
 reset. The credit counter is reset to 4 by ``rst_core_n`` only.
 
-After a reset of the minimum length the FIFO runs again about 7.5 ns after the last release. In a
-randomized simulation of ``fbc_ch_fifo`` with resets and ``RESTART`` pulses in bursts, at random
-phases of the handshake, it ran again at most 22.6 ns after the last release.
+After a vector reset of the minimum length the core side reads the restart marker about 22.5 ns
+after the release (20.6 to 24.9 ns), after a core reset about 16.7 ns and after ``RESTART`` about
+14.4 ns. In the randomized simulation of ``fbc_ch_fifo`` (resets and ``RESTART`` pulses in bursts
+at random phases of the handshake, synchronizers with a late capture or a third stage) the marker
+was read at most 27.7 ns after the last release, and the FIFO ran again within 24.1 ns.
 
 Minimum reset lengths
 ---------------------
@@ -992,6 +998,24 @@ delays are 0 ns.
   ``scan_en`` tree inside the partition.
 
 External drivers are ``BUFx4f_ASAP7_75t_R`` with a 4 fF load at every port, at both levels.
+
+Timing repair
+=============
+
+The flow's repairs work to tighter rules than sign-off, so that the layout arrives with margin.
+
+- Every slew is held to 150 ps, against the library's 320 ps, because a slow edge costs the next
+  stage more than the buffer that sharpens it. The timing views of the partition are written
+  without this rule.
+- Repair on global routes keeps 15% of the slew limit and 10% of the capacitance limit in hand,
+  since extraction after detailed routing reads the top's long nets slower than global routing.
+- Hold is repaired at both corners with a 5 ps margin, using the kit's delay cells, which no other
+  repair may use. HB1xp67 gives the delay of a BUFx2 in four fifths of its area. The top's
+  fail-vector inputs miss hold by up to about 150 ps at FF, since the partition's timing view adds
+  its ``clk_vec`` insertion to every ``fv`` arc, so the top first brings each miss to within
+  30 ps with HB4xp67, which gives about 1.7 times a BUFx2's delay for its area, and closes the rest
+  with HB1xp67. The plan allowed delay cells on SRAM input nets only. With BUFx2 alone the top's
+  hold fixes took 15.5% of its cell area against 8%.
 
 Modes and test
 ==============

@@ -131,6 +131,9 @@ CTS_LEVEL_SETTINGS := $(foreach var,CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CL
 export CLOCK_DELAY_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD_PS CTS_BUF_DISTANCE CLOCK_MAX_WIRE_UM CLOCK_TRUNK_STEP_UM
 
 # GLOBAL ROUTING
+# The top routes again from scratch after each round of repairs, since its
+# incremental routes stopped on an edge usage of 65535 (GRT-0229).
+GLOBAL_ROUTE_TCL := $(FLOW_DIR)/fbc_top_global_route.tcl
 # The SRAM row leaves M6 as the only horizontal layer over the macros, and
 # the banks' pins all lead to the logic between them. With a quarter of M5
 # to M7 held back, that row overflowed on M6 after 50 iterations; with none

@@ -24,6 +24,7 @@ module fbc_ch_fifo #(
   localparam logic [PTR_WIDTH-1:0] PTR_ONE = PTR_WIDTH'(1);
   localparam logic [67:0] RESTART_MARKER = {2'b11, 1'b1, 59'd0, 6'd0};
   localparam logic [2:0] CREDIT_MAX = 3'd4;
+  localparam logic [2:0] PARK_CYCLES = 3'd7;
 
   // HANDSHAKE STATE
   // ack_core tells the vector side that the core side has seen hold_vec and
@@ -79,6 +80,25 @@ module fbc_ch_fifo #(
   );
 
   // VECTOR SIDE CONTROL
+  // A reset may cut a hold short, and an acknowledge that the core side
+  // raised for it can still be on its way. The vector side stays parked for
+  // PARK_CYCLES edges after the reset, longer than that round trip (two
+  // core edges of synchronizer, the ack_core flop, two vector edges, and a
+  // late capture on each side), so the waiting branch sees such an
+  // acknowledge before it raises a new hold.
+  logic [2:0] park_count;
+  logic parked;
+
+  assign parked = vec_rst | (park_count != 3'd0);
+
+  always_ff @(posedge vec_clk) begin
+    if (vec_rst) begin
+      park_count <= PARK_CYCLES;
+    end else if (park_count != 3'd0) begin
+      park_count <= park_count - 3'd1;
+    end
+  end
+
   logic vec_running;
   logic vec_waiting;
   logic flush_request;
@@ -106,7 +126,7 @@ module fbc_ch_fifo #(
   // pointer at zero, and nothing is written while waiting.
   assign write_clear = (hold_vec | (wait_vec & flush_pending)) & ack_core_sync;
   assign hold_release = write_clear & write_clear_last & (write_bin == PTR_ZERO)
-                      & (read_gray_sync == PTR_ZERO) & ~vec_rst;
+                      & (read_gray_sync == PTR_ZERO) & ~parked;
 
   always_ff @(posedge vec_clk) begin
     write_clear_last <= write_clear;
@@ -129,9 +149,9 @@ module fbc_ch_fifo #(
   // could let a stale acknowledge from the last round release it before the
   // core side has seen it. The domain reset therefore always parks the vector
   // side in a pending wait, from any state, and the hold follows once the
-  // reset has ended and ack_core reads low. Illegal states take the last branch.
+  // park has ended and ack_core reads low. Illegal states take the last branch.
   always_ff @(posedge vec_clk) begin
-    if (vec_rst) begin
+    if (parked) begin
       hold_vec <= 1'b0;
       wait_vec <= 1'b1;
     end else if (vec_running) begin
@@ -150,7 +170,7 @@ module fbc_ch_fifo #(
   end
 
   always_ff @(posedge vec_clk) begin
-    if (vec_rst) begin
+    if (parked) begin
       flush_pending <= 1'b1;
     end else if (vec_waiting) begin
       flush_pending <= flush_pending | restart;
