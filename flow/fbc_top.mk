@@ -108,6 +108,10 @@ CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.62
 PLACE_SETUP_REPAIR := 1
 
+# SETUP REPAIR
+# Sign-off read the first routed pass 44 ps worse than its global routes.
+SETUP_MARGIN_PS := 30
+
 # HOLD REPAIR
 # The fail-vector inputs miss hold by about 150 ps at FF (the partitions'
 # clk_vec insertion), so they first take HB4xp67.

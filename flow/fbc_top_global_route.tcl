@@ -58,10 +58,12 @@ detailed_placement
 check_placement -verbose
 route_globally $reports/global_route_congestion.txt
 
-# SECOND HOLD ROUND
+# SECOND ROUND
 # The reroute after the first round moves wires of the repaired paths, and
-# undid part of its hold fixes, so hold is repaired once more on the new routes.
+# undid part of its fixes, so setup and hold are repaired once more on the
+# new routes.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -42,9 +42,10 @@ fifo-proof:
 
 # Damaged copies, each with the assertion that must fail. write_clear loses
 # its ack_core_sync term in the first, so a parked vector side clears the
-# pointer under the reading core side. The marker goes in before ack_core
-# falls in the second, and never in the third.
-FIFO_PROOF_DAMAGE := clear_without_ack:read_written_entry marker_with_ack:read_written_entry no_marker:marker_read_first
+# pointer under the reading core side. The marker never goes in in the
+# second. A marker written before ack_core falls stops the reading side,
+# which these safety assertions do not see, so the simulation takes that copy.
+FIFO_PROOF_DAMAGE := clear_without_ack:read_written_entry no_marker:marker_read_first
 test-fifo-proof:
 	@for case in $(FIFO_PROOF_DAMAGE); do \
 	  damage=$${case%%:*}; property=$${case##*:}; folder=$(FIFO_DIR)/proof/$$damage; \
@@ -89,13 +90,14 @@ fifo-sim:
 # Damaged copies of the RTL, each with the errors that its first failing
 # check may give. Every copy must fail, and the first error of each failing
 # run must be of its kind.
-FIFO_SIM_DAMAGE := ack_low_in_reset no_pending_clear no_pending_hold
+FIFO_SIM_DAMAGE := ack_low_in_reset no_pending_clear no_pending_hold marker_with_ack
 # Both stale-acknowledge copies release a hold that the core side has not
 # seen, so old words follow the restart or reading stops.
-FIFO_SIM_STALE_ACK := read after the core reset released|of old round|marker of round [0-9]+ not read|read stopped
+FIFO_SIM_STALE_ACK := read after the core reset released|of old round|marker of round [0-9]+ not read|read stopped|read after word
 FIFO_SIM_EXPECT_ack_low_in_reset := $(FIFO_SIM_STALE_ACK)
 FIFO_SIM_EXPECT_no_pending_clear := no round after the last release|FIFO not running
 FIFO_SIM_EXPECT_no_pending_hold  := $(FIFO_SIM_STALE_ACK)
+FIFO_SIM_EXPECT_marker_with_ack  := no round after the last release|FIFO not running|read, only [0-9]+ rounds|$(FIFO_SIM_STALE_ACK)
 
 # $(call fifo_sim_damage,damage)
 define fifo_sim_damage

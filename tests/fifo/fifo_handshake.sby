@@ -20,7 +20,7 @@ hierarchy -top fbc_ch_fifo
 proc
 expose fbc_ch_fifo/w:write_clear fbc_ch_fifo/w:entry_write fbc_ch_fifo/w:write_bin fbc_ch_fifo/w:read_pop fbc_ch_fifo/w:read_bin fbc_ch_fifo/w:hold_vec_sync fbc_ch_fifo/w:read_word
 read -formal fifo_handshake_proof.sv
-chparam -set FIFO_DEPTH 8 -set VEC_RESET_EDGES @VEC_RESET@ -set CORE_RESET_EDGES @CORE_RESET@ fifo_handshake_proof
+chparam -set FIFO_DEPTH 8 -set POWER_EDGES 2 -set VEC_RESET_EDGES @VEC_RESET@ -set CORE_RESET_EDGES @CORE_RESET@ fifo_handshake_proof
 hierarchy -check -top fifo_handshake_proof
 prep -top fifo_handshake_proof
 
