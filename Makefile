@@ -63,40 +63,64 @@ check-scan: top
 	$(TOP_CI) flow-check-scan
 
 # FULL BUILD
-# Both levels to GDS. The top is built with the routed partition's views.
-final:
-	$(FLOW) DESIGN=fbc_channel flow-final
+# Both levels to GDS, the partition with its hand-off views, which the top
+# is built with.
+channel-handoff:
+	$(FLOW) DESIGN=fbc_channel flow-final flow-handoff
+
+final: channel-handoff
 	$(FLOW) DESIGN=fbc_top PARTITION_STAGE=final flow-final
 
 handoff: final
-	$(FLOW) DESIGN=fbc_channel flow-handoff
 	$(FLOW) DESIGN=fbc_top PARTITION_STAGE=final flow-handoff
 
 # SIGN-OFF
 # Both levels in the sign-off command, then the project's own checks, each
 # after its negative test. An own check that misses passes the run only
-# while its key stands in signoff/pending.
+# while its key stands in signoff/pending. The three parts can run side by
+# side (make -j3 signoff): the partition's run needs only the partition,
+# and the top's needs the partition's verdict.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS  := scan-shift four-state flat-timing clock-tree utilization slvt hold-buffers
 
-signoff: handoff
+.PHONY: channel-handoff signoff-fbc_channel signoff-fbc_top signoff-own
+signoff-fbc_channel: channel-handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_channel || status=1; \
-	$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_top || status=1; \
-	for check in $(OWN_CHECKS); do \
+	@rm -f $(SIGNOFF_OUT)/fbc_channel.status
+	@$(SIGNOFF) run signoff/fbc_channel.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_channel \
+	  > $(SIGNOFF_OUT)/fbc_channel.log 2>&1; echo $$? > $(SIGNOFF_OUT)/fbc_channel.status
+	@tail -n 1 $(SIGNOFF_OUT)/fbc_channel.log
+
+signoff-fbc_top: handoff signoff-fbc_channel
+	@rm -f $(SIGNOFF_OUT)/fbc_top.status
+	@$(SIGNOFF) run signoff/fbc_top.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/fbc_top \
+	  > $(SIGNOFF_OUT)/fbc_top.log 2>&1; echo $$? > $(SIGNOFF_OUT)/fbc_top.status
+	@tail -n 1 $(SIGNOFF_OUT)/fbc_top.log
+
+signoff-own: handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); log=$(SIGNOFF_OUT)/$$check.log; \
 	  if ! $(MAKE) --no-print-directory test-check-$$check > $(SIGNOFF_OUT)/test-$$check.log 2>&1; then \
-	    echo "FAIL  $$check: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-$$check.log)"; status=1; \
+	    echo "FAIL  $$check: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-$$check.log)"; \
 	  elif $(MAKE) --no-print-directory check-$$check > $$log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  elif grep -q "^$$key " signoff/pending; then \
 	    echo "OPEN  $$check: missed, listed in signoff/pending ($$log)"; \
 	  else \
-	    echo "FAIL  $$check ($$log)"; status=1; \
+	    echo "FAIL  $$check ($$log)"; \
 	  fi; \
-	done; \
-	exit $$status
+	done | tee $(SIGNOFF_OUT)/own.txt; \
+	! grep -q "^FAIL" $(SIGNOFF_OUT)/own.txt
+
+# A level's run fails the target on exit status 1 (SIGNOFF FAIL) or 2, and
+# passes on PASS and OPEN.
+signoff: signoff-fbc_channel signoff-fbc_top signoff-own
+	@for level in fbc_channel fbc_top; do \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 || exit 1; \
+	done
+	@cat $(SIGNOFF_OUT)/own.txt
 
 ci: test-model mutants fifo
 	$(FLOW) DESIGN=fbc_channel flow-ci
