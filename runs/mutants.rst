@@ -3,8 +3,9 @@ Mutants
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in control logic at
 each level, with the default seed, and CI runs it at every landing. The bars are 26 of 30 and
-14 of 20. The figures below are from ``signoff run --only mutants`` at both levels on commit
-5c14e3c.
+14 of 20. The figures below are from the CI run on commit 8628617, whose RTL is the frozen one
+(``runs/rtl_freeze.rst``). The draw follows the netlist, so the FIFO's reset change brought a new
+mutant into the top's draw.
 
 .. list-table::
    :header-rows: 1
@@ -14,9 +15,9 @@ each level, with the default seed, and CI runs it at every landing. The bars are
      - Control logic
      - Survivors
    * - ``fbc_top``
-     - 29 of 30 caught (one more set aside by the tool's rule and redrawn)
+     - 28 of 30 caught (six more set aside by the tool's rule and redrawn)
      - 20 of 20
-     - one, below
+     - two, below
    * - ``fbc_channel``
      - 29 of 30 caught (one replaced as proved equivalent)
      - 20 of 20
@@ -52,7 +53,7 @@ Each got a check in the bench, inside the existing runs:
      - caught by ``workload`` once the bench checked the flush after three idle cycles
      - ``workload``
 
-Two survivors have no port-level test:
+Three survivors have no port-level test:
 
 - ``fbc_merge``, bit 1 of ``chan_a + 1`` inverted in the round-robin update after a cycle with
   a single grant. The next cycle with two eligible channels sets the pointer again, so no
@@ -64,3 +65,10 @@ Two survivors have no port-level test:
   equivalent: a fold writes only the last queue entry (15, or 14 with a pop), because the
   occupancy is a thermometer code, and a push always loads zero. The tool's proof from a start
   of zeros needs that invariant and does not close in its time limit.
+- ``fbc_ch_fifo``, bit 0 of ``park_count`` stuck at 0 where the park is decoded. The park then
+  ends one ``clk_vec`` edge early, six edges beyond the reset instead of seven, which still covers
+  the acknowledge round trip at the specified clocks: the FIFO handshake's bounded proof passes
+  on a copy with this mutant (257 s). Only the time until the FIFO runs again changes, by one
+  vector cycle, and no port check of the bench tells it from the jitter of the synchronizers. A
+  directed check of the ``STATUS`` bit 2 rise after a vector reset could catch it and is not
+  written.
