@@ -104,7 +104,9 @@ Plan review
      - serious
      - SRAM clock pins are driven from their own buffers one level above the bank-register leaves,
        about 20 ps early. Delay cells are allowed on SRAM input nets only. The scan input of the
-       top's ``clk_ctl`` mux is delayed to match the partitions' ``clk_vec`` arrival.
+       top's ``clk_ctl`` mux is delayed to match the partitions' ``clk_vec`` arrival. The first
+       routed top still spent 15.5% on hold fixes, most of them on the fail-vector inputs, so hold
+       repair at both levels now uses delay cells everywhere (specification, Timing repair).
      - hold-buffer report, each level under 8%, split into cross-domain, SRAM and scan-chain fixes
    * - R10
      - The Gray read pointer moves every 0.8 ns but was bounded at 1.0 ns, so a fast second step
