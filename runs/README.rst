@@ -102,6 +102,42 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - 2,836.3 um2 cells, 58.9% of the top's own area
      - `top_first_route.rst`_
 
+   * - Second pass, clean checkout (partition)
+     - ``fbc_channel``
+     - GDS, whole sign-off run: slack open
+     - +71.2 (clk_vec)
+     - 0
+     - FF -2.7 (4 endpoints)
+     - none
+     - 0
+     - 4,249.6 um2 cells, 59.3% of the core
+     - `second_pass.rst`_
+
+   * - Second pass, clean checkout (top)
+     - ``fbc_top``
+     - detailed routing, 68 violations left
+     - -2.5 (clk_core, global routes)
+     - -2.5
+     - FF -14.0 (global routes)
+     - none
+     - not finished
+     - 54.2% of the top's own area at the start
+     - `second_pass.rst`_
+
+   * - Channel FIFO reset and handshake
+     - ``fbc_ch_fifo``
+     - proof and unit simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `fifo_reset.rst`_
+
+.. _second_pass.rst: second_pass.rst
+.. _fifo_reset.rst: fifo_reset.rst
+.. _rtl_freeze.rst: rtl_freeze.rst
 .. _top_first_route.rst: top_first_route.rst
 .. _channel_first_route.rst: channel_first_route.rst
 .. _channel_first_synthesis.rst: channel_first_synthesis.rst
