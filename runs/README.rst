@@ -115,13 +115,13 @@ slack: setup at SS and hold at FF, the worst of both modes.
 
    * - Second pass, clean checkout (top)
      - ``fbc_top``
-     - detailed routing, 68 violations left
-     - -2.5 (clk_core, global routes)
-     - -2.5
-     - FF -14.0 (global routes)
+     - GDS, whole sign-off run: routing, slack, clocks, electrical open
+     - -76.7 (cfg_rdata crossing; clk_core met)
+     - -559.8 (route report, clk_ctl)
+     - FF -20.8 (shift)
      - none
-     - not finished
-     - 54.2% of the top's own area at the start
+     - 0 (one M2 spacing in the routing check)
+     - 2,863.1 um2 cells, 59.1% of the top's own area
      - `second_pass.rst`_
 
    * - Channel FIFO reset and handshake

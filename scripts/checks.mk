@@ -202,6 +202,6 @@ test-check-hold-buffers: $(CHECK_PARTITION_ODB) $(CHECK_SDC_FILES) scripts/hold_
 	@$(call hold_survey,$(CHECK_TEST_DIR)/hold/$(CHECK_PARTITION),$(CHECK_TEST_DIR)/hold/added.odb,$(CHECK_CONSTRAINTS)/$(CHECK_PARTITION)_impl.sdc,)
 	@if $(PYTHON) scripts/check_hold_buffers.py --report $(CHECK_TEST_DIR)/hold/report.txt \
 	    $(CHECK_TEST_DIR)/hold/$(CHECK_PARTITION) > /dev/null; then \
-	  echo "check_hold_buffers passed a database one buffer over the budget"; exit 1; fi
+	  echo "check_hold_buffers passed a database half a point over the budget"; exit 1; fi
 	@grep -E "^FAIL  hold buffers $(CHECK_PARTITION):" $(CHECK_TEST_DIR)/hold/report.txt
 	@echo "check_hold_buffers rejected the database"

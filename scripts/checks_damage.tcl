@@ -9,7 +9,8 @@ switch $::env(CHECK_DAMAGE) {
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $dbu}] [$die yMax]]
   }
   hold_buffers {
-    # Unconnected hold buffers, one more than the budget leaves room for
+    # Unconnected hold buffers, half a point of the area over the budget. One
+    # buffer over it was too close: the survey's area rounding read 7.998%.
     set master [[ord::get_db] findMaster $::env(CHECK_HOLD_MASTER)]
     set buffer_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set standard_area 0.0
@@ -28,7 +29,8 @@ switch $::env(CHECK_DAMAGE) {
       }
     }
     set budget $::env(CHECK_BUDGET)
-    set count [expr {int(($budget * $standard_area - $hold_area) / ((1 - $budget) * $buffer_area)) + 1}]
+    set target [expr {$budget + 0.005}]
+    set count [expr {int(($target * $standard_area - $hold_area) / ((1 - $target) * $buffer_area)) + 1}]
     for {set index 1} {$index <= $count} {incr index} {
       odb::dbInst_create $block $master hold[expr {$number + $index}]
     }

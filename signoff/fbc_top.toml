@@ -86,9 +86,9 @@ reason = "scan data from the tester into a partition's chain, shifted only with 
 
 [[crossing]]
 scheme = "other"
-from = ["u_channel*.scan_out", "u_regs.running[1]_reg"]
+from = ["u_channel*.scan_out", "u_regs.running*_reg"]
 to = ["scan_out"]
-reason = "last flop of a chain to its scan_out port, read by the tester only in shift mode"
+reason = "last flop of a chain to its scan_out port, read by the tester only in shift mode; which running flag ends chain 19 follows the stitching by location"
 
 # One lockup latch where a chain passes from one clock's flops to another's,
 # so that the shift path holds across the two trees. Its chain number follows

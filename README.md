@@ -9,34 +9,40 @@ keeps a ping-pong pattern directory in two 256x32 SRAMs and drains the log on a 
 valid/ready port. It is built in ASAP7 with clk_core at 1.25 GHz, clk_vec0-3 at 1.0 GHz and
 clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
-![Top level after routing, first pass](runs/img/fbc_top_routed.png)
+![Top level after routing, second pass](runs/img/fbc_top_routed.png)
 
 ## Targets and results
 
-The partition's figures come from the second pass (`runs/second_pass.rst`): rebuilt from an
-empty build folder in a fresh clone with the RTL of the freeze (commit a81fe2d) and the scripts of
-commit 1d9b53f, and signed off by `make -j3 signoff` there. The top's second pass had not left
-detailed routing when these figures were written, so the top's sign-off and the own checks across
-the hierarchy are still those of the first pass (`runs/top_first_route.rst`, scripts of commit
-c56d9e3, with the RTL before the freeze); its second pass gives figures up to global routing.
+Every figure below comes from the second pass (`runs/second_pass.rst`): both levels rebuilt from
+an empty build folder in a fresh clone, with the RTL of the freeze (commit a81fe2d) and the scripts
+of commit 1d9b53f, then `make -j3 signoff`. The records of that run list the runs added by hand
+(a `--record` run at each level and a repeat of each level's run after the pending list was
+brought up to date) and the own hold-buffer check run again after its negative test was mended.
 
 | Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
 |---|---|---|---|
 | Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
 | Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
-| About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,917 synthesized, besides SRAMs and partitions | sign-off `size`, `runs/placement_stitched.rst` |
-| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.3% routed) | 54.2% of the top's own area | floorplan reports of the second pass |
-| Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | floorplan report of the second pass |
-| Setup and hold, both modes, SS, TT and FF | setup +71.2 ps (SS); hold -2.7 ps at FF on 4 scan hops (missed) | first pass: setup -234.2 ps (SS), hold -14.6 ps (FF); second pass at global routing: clk_core -2.5 ps, hold -14.0 ps | sign-off runs; global-route report |
-| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.3 to 269.1 ps, 52.8 ps | first pass, flat: 225.9 to 280.8 ps, 54.8 ps | route report (nominal, SS); own clock-tree report |
-| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.7 to 177.8 ps | first pass, flat: 515.6 to 786.7 ps, 271.1 ps; second pass at global routing, top registers: 432.2 to 654.4 ps (missed) | own clock-tree report; global-route report |
-| Hold buffers under 8% of standard-cell area | 4.56% after the tree (HB1xp67) | first pass 15.47% (missed); second pass after the tree 4.84% | own hold-buffer report; tree reports |
-| SLVT at most 35% of cells | first pass 2.68% | first pass 2.22% | own SLVT report |
-| Static IR drop at most 3% per rail (shared between levels) | 0.103% VDD, 0.122% VSS against 1% | first pass 14.6% VDD, 3.1% VSS against 2% (missed; the grid is mended for the second pass) | sign-off runs |
-| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | first pass: pass | sign-off runs |
-| Scan shift through every chain | first pass: 4 of 4 chains | first pass: 20 of 20 chains | own scan-shift simulation |
-| No control output unknown after reset (four-state) | passes on the synthesized partition | final netlists not yet rerun | own four-state simulation |
-| Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 28 of 30, 20 of 20; 99.5%, 98.6% | CI run of commit 8628617 |
+| About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,917 synthesized, besides SRAMs and partitions | sign-off `size` |
+| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.3% routed) | 54.2% of the top's own area (59.1% routed) | floorplan reports, own utilization check |
+| Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | floorplan report |
+| Setup and hold, both modes, SS, TT and FF | setup +71.2 ps (SS); hold -2.7 ps at FF on 4 scan hops (missed) | setup -76.7 ps (SS, the cfg_rdata crossing), clk_core met; hold -16.0 ps (FF func), -20.8 ps (FF shift), -3.0 ps (TT) (missed) | sign-off runs |
+| Flat timing across the hierarchy | | setup met everywhere (clk_core +15.5 ps at SS); hold -16.0 ps (clk_core FF), -2.7 ps (clk_vec FF), -53.3 ps (shift, drn_data outputs) (missed) | own flat timing |
+| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.3 to 269.1 ps, 52.8 ps | flat: up to 270.3 ps, 51.7 ps | route report, own clock-tree report (nominal, SS) |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.7 to 177.8 ps | flat: 493.8 to 673.2 ps, 179.4 ps (missed; first pass 786.7 ps, 271.1 ps) | own clock-tree report (nominal, SS) |
+| Hold buffers under 8% of standard-cell area | 5.24% | 7.29% (first pass 15.47%) | own hold-buffer report |
+| SLVT at most 35% of cells | 2.46% | 4.88% | own SLVT report |
+| Static IR drop at most 3% per rail (shared between levels) | 0.103% VDD, 0.122% VSS against 1% | 1.30% VDD, 1.28% VSS against 2% (first pass 14.6%) | sign-off runs |
+| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | DRC and LVS pass; one M2 spacing violation by bank 4 in the routing check (missed) | sign-off runs |
+| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.7 ps; 141 ps | 212.7 ps on 6 of 3,049 clock pins; 7 data pins up to 445 ps (missed; first pass 67 and 556) | sign-off runs |
+| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
+| No control output unknown after reset (four-state) | | pass on the final netlists of both levels | own four-state simulation |
+| Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 28 of 30, 20 of 20; 99.5%, 98.6% | sign-off runs |
+
+Sign-off verdicts: `SIGNOFF OPEN fbc_channel` (26 passed; open: slack) and `SIGNOFF OPEN fbc_top`
+(24 passed; open: routing, slack, clocks, electrical, and levels, which follows the partition's
+OPEN). Power on the workload at TT is 2.74 mW for a partition and 80.1 mW for the top with its four
+partitions.
 
 ## Status
 
@@ -44,39 +50,28 @@ Closed:
 
 - The specification, interface and review documents, the reference model and its cases, the
   full RTL of both levels and the self-checking bench (twelve runs, all passing at both levels).
-- RTL freeze at commit a81fe2d (`runs/rtl_freeze.rst`). Coverage (99.6% and 99.5% of lines,
-  99.4% and 98.6% of branches) and mutants run in CI with the bench, and so do the channel FIFO
-  handshake's bounded proof and randomized simulation (`make fifo`, `runs/fifo_reset.rst`). A
-  later RTL change needs a reason from a report, a review or a failing test.
-- The four-state simulation: the channel FIFO's flush flags now reset without reading their
-  state (a vector reset parks the vector side for seven edges beyond the reset), and no control
-  output is unknown after reset on the final netlists of both levels.
-- The partition rebuilt from a clean checkout to GDS with its hand-off views, and its sign-off
-  run: `SIGNOFF OPEN fbc_channel`, 26 passed, open only `slack` (a 2.7 ps FF hold miss).
-- The flow changes that the first pass called for (`runs/second_pass.rst`): clock nets on M5 to
-  M7 at the top, a denser trunk with splitters and smaller leaf clusters, the band's grid mended,
-  hold repair with delay cells, a 150 ps slew target, and global routing from scratch after each
-  repair at the top. At global routing the top's clk_core setup went from -190.5 ps to -2.5 ps and
-  the top's hold fixes after the tree from 9.56% to 4.84% of its cells.
+- RTL freeze at commit a81fe2d (`runs/rtl_freeze.rst`). Coverage and mutants run in CI with the
+  bench, and so do the channel FIFO handshake's bounded proof and randomized simulation
+  (`make fifo`, `runs/fifo_reset.rst`). A later RTL change needs a reason from a report, a review
+  or a failing test.
+- Both levels rebuilt from a clean checkout to GDS, with hand-off views, and run through
+  `signoff` and every own check by `make -j3 signoff` (`runs/second_pass.rst`).
+- Four-state, scan shift, utilization, SLVT share and hold buffers pass at both levels; the top's
+  IR drop and its clock-domain crossings pass.
 
 Open:
 
-- The top's second pass. Its detailed routing had 68 violations left after six iterations,
-  clustered at the band's corner by bank 4, where the M5 straps now cross the band beside the
-  SRAM's pin edge; it was still iterating when these figures were written. The top is therefore
-  not signed off, and its last sign-off run is the first pass's `SIGNOFF OPEN fbc_top` (slack,
-  clocks, electrical and IR open, `runs/top_first_route.rst`).
-- The partition misses hold by 2.7 ps at FF on four scan hops of the encoder: global routing left
-  hold at its 5 ps margin and detailed routing took 7.7 ps. Hold repair on the routed database (an
-  ECO stage) is not written yet.
-- The own checks across the hierarchy (flat timing, clock tree, hold buffers, four-state, scan
-  shift, utilization, SLVT) have not been run on the second pass, since they need the top's final
-  netlist. clk_core misses its 600 ps and 100 ps targets at the top's global routes already
-  (432.2 to 654.4 ps at the top's registers).
-- `make signoff` ran from a clean checkout for the partition; for the top it has not finished.
+- Neither level is signed off. The partition misses hold by 2.7 ps at FF on four scan hops of the
+  encoder: global routing left hold at its 5 ps margin and detailed routing took 7.7 ps. The top
+  misses setup by 76.7 ps on the clk_vec to clk_ctl reply crossing, whose 1,000 ps bound the
+  partition's timing view shares out differently from flat timing (the view counts its
+  clk_vec insertion into the cfg_rdata arc), hold by up to 20.8 ps at FF on scan hops, clock-pin
+  slew on one leaf in the channel buffers, seven data slews, and one M2 spacing violation by bank
+  4's pin edge. Hold repair and slew repair on the routed databases (an ECO stage) are not written
+  yet. `signoff/pending` lists each item with its figures.
+- clk_core reaches 673.2 ps with 179.4 ps of skew across the hierarchy, against 600 and 100.
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
   and the locked cell limits are twice the requirements' estimates (`signoff/pending`).
-- `signoff/pending` lists what is open for sign-off, with its figures.
 
 Known weaknesses:
 
@@ -85,6 +80,8 @@ Known weaknesses:
   park ending one edge early) has no port-level test (`runs/mutants.rst`).
 - The top's global routes are made from scratch after each repair round, which moves wires that
   no repair touched, so a round's gains are partly undone by the next route.
+- The mended grid runs an M5 strap through the band beside bank 4's pin edge, where detailed
+  routing needed 64 iterations and left one violation.
 - The hand-off SDCs source `/opt/signoff/sdc.tcl`, the sign-off command's helper for port
   budgets, so they read only where that command is installed.
 - The 24-cycle first-word latency is a partition-internal figure. The bench sees only the
