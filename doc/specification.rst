@@ -1016,6 +1016,15 @@ The flow's repairs work to tighter rules than sign-off, so that the layout arriv
   30 ps with HB4xp67, which gives about 1.7 times a BUFx2's delay for its area, and closes the rest
   with HB1xp67. The plan allowed delay cells on SRAM input nets only. With BUFx2 alone the top's
   hold fixes took 15.5% of its cell area against 8%.
+- Detailed routing moves timing by a few ps to tens of ps from the global routes, so each level
+  ends with a routed ECO stage of two rounds. A round reads the parasitics extracted from the
+  routed database and repairs what is left: hold to a 5 ps margin with HB1xp67, slew and
+  capacitance as above, setup to a 10 ps margin at the top, and every clock pin whose slew at the
+  slow corner is over 70 ps gets a ``BUFx4`` of its own. The cells that the repairs leave alone
+  are locked while the new ones are legalized. Only the nets whose pins changed or moved, and the
+  nets of the cells within 1 um of a new or changed cell (whose pin access the new cells change),
+  lose their wires, and only those are routed again. A round with nothing to repair passes its
+  database on unchanged.
 
 Modes and test
 ==============

@@ -145,6 +145,12 @@ GLOBAL_ROUTE_TCL := $(FLOW_DIR)/fbc_top_global_route.tcl
 ROUTE_LAYER_ADJUSTMENT := M2-M4=0.20 M5-M7=0.0
 CLOCK_NET_RULES        := 0
 
+# ROUTED ECO
+# The partitions' replies to u_regs cross the die, and detailed routing left
+# them about 50 ps slower than global routing did, so the top's ECO repairs
+# setup as well.
+ECO_SETUP := 1
+
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight
 # to their pins. The top stitches its own four.

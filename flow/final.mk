@@ -1,6 +1,6 @@
 # FINAL DATABASE, NETLIST AND PARASITICS
-$(STAMP_DIR)/final.sha: $(DESIGN_DIR)/routed.odb $(SLOW_LIBS) $(MACRO_LIBS) FORCE
-	$(call write_stamp,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/layout_image.py $(DESIGN_DIR)/routed.odb,$(PLACE_SETTINGS))
+$(STAMP_DIR)/final.sha: $(DESIGN_DIR)/eco.odb $(SLOW_LIBS) $(MACRO_LIBS) FORCE
+	$(call write_stamp,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/layout_image.py $(DESIGN_DIR)/eco.odb,$(PLACE_SETTINGS))
 
 $(DESIGN_DIR)/final.odb $(DESIGN_DIR)/final.def $(DESIGN_DIR)/final.v $(DESIGN_DIR)/final.spef &: $(STAMP_DIR)/final.sha
 	$(call run_tool,final,$(OPENROAD) $(FLOW_DIR)/final.tcl)

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $design_dir/routed.odb
+read_db $design_dir/eco.odb
 
 # NET NAMES
 # Verilog allows no net and instance of one name in one module.
@@ -44,7 +44,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $design_dir/final.spef
 if {![file exists $design_dir/final.spef]} {
-  error "no parasitics extracted from $design_dir/routed.odb"
+  error "no parasitics extracted from $design_dir/eco.odb"
 }
 
 # LAYOUT PICTURE

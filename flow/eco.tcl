@@ -1,0 +1,294 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# ROUTED ECO ROUND
+# One round of repair on a routed database, ECO_IN to ECO_OUT: parasitics
+# are extracted from the routed wires, then hold, slew, capacitance and
+# (where ECO_SETUP is set) setup are repaired, and clock pins whose slew is
+# over ECO_CLOCK_SLEW_PS get a buffer of their own. Cells that the repairs
+# leave as they were are locked while the new ones are legalized, only the
+# nets whose pins changed or moved lose their wires, and those are routed
+# again incrementally. A round with nothing to repair writes the database
+# unchanged. The stage runs two rounds, the second on the first's wires.
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set tag $::env(ECO_TAG)
+
+read_db $design_dir/$eco_in.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_dont_use $::env(DONT_USE_PLACE)
+set block [ord::get_db_block]
+
+# Extraction drops the router's patches from the database, and the detailed
+# router then read over 300,000 violations in the wires it kept. So the
+# round starts from the parasitics that were extracted after its input was
+# saved, and extracts its own only once its database is written.
+proc read_parasitics {spef} {
+  if {![file exists $spef]} {
+    error "no parasitics $spef for the database"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "no parasitics extracted"
+  }
+  read_parasitics $spef
+}
+
+# Worst slack of one kind at one corner, in ps; 1e6 where nothing is timed.
+proc worst_slack_ps {delay corner} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+  }
+  return $worst
+}
+
+# Register and macro clock pins whose slew at the slow corner is over the
+# limit, as a dict from each pin's net name to the pins (as objects, since
+# names with brackets would be read as patterns).
+proc slow_clock_pins {limit_ps} {
+  set found [dict create]
+  if {$limit_ps <= 0} {
+    return $found
+  }
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+    # The property is the worst over the corners loaded, in ps.
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} {
+      dict lappend found [get_full_name [get_nets -of_objects $pin]] $pin
+      puts [format "clock pin %s slew %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  return $found
+}
+
+proc report_round {prefix} {
+  global reports
+  foreach corner $::env(CORNERS) {
+    report_clock_slack $reports/${prefix}_slack_$corner.txt max $corner
+    report_clock_slack $reports/${prefix}_hold_$corner.txt min $corner
+  }
+  tee -quiet -file $reports/${prefix}_electrical.txt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+}
+
+# Each net's pins with their cells' masters, places and orientations; a net
+# whose entry changes is routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  return [lmap net [[ord::get_db_block] getNets] {
+    expr {[$net isSpecial] || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" ? [continue] : $net}
+  }]
+}
+
+# MEASURE
+read_parasitics $design_dir/$eco_in.spef
+report_round ${tag}_before
+set setup_ps [worst_slack_ps max slow]
+set hold_ps [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
+set electrical [regexp -all -line {\(VIOLATED\)} [exec cat $reports/${tag}_before_electrical.txt]]
+set slow_clocks [slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]
+puts [format "%s before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock nets with slow pins" \
+  $tag $setup_ps $hold_ps $electrical [dict size $slow_clocks]]
+
+set setup_repair [expr {$::env(ECO_SETUP) && $setup_ps < $::env(ECO_SETUP_MARGIN_PS)}]
+set hold_repair [expr {$hold_ps < $::env(ECO_HOLD_MARGIN_PS)}]
+if {!$setup_repair && !$hold_repair && $electrical == 0 && [dict size $slow_clocks] == 0} {
+  puts "$tag: nothing to repair"
+  write_checkpoint $eco_out
+  file copy -force $design_dir/$eco_in.spef $design_dir/$eco_out.spef
+  exit
+}
+
+# REPAIR
+# The router's global routes are restored from the database, so that the
+# repairs can route their nets incrementally.
+remove_fillers
+set before [dict create]
+foreach net [signal_nets] {
+  dict set before [$net getName] [net_signature $net]
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# A clock pin over its slew takes a buffer of its own beside it, fed from
+# its leaf net.
+set clock_buffers 0
+dict for {name pins} $slow_clocks {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    incr x $px
+    incr y $py
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location $location -buffer_name eco_${tag}_clkbuf_$clock_buffers -net_name eco_${tag}_clknet_$clock_buffers
+  incr clock_buffers
+}
+
+repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
+if {$setup_repair} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+}
+repair_hold_with $::env(HOLD_DELAY_CELLS) $::env(ECO_HOLD_MARGIN_PS)
+
+# Cells left as they were are locked while the new and resized ones are
+# legalized, and get their status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $cells $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved are routed again.
+set rerouted 0
+set changed {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+    foreach iterm [$net getITerms] {
+      dict set changed [[$iterm getInst] getName] 1
+    }
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
+puts "$tag: $added cells added, $clock_buffers clock pin buffers, $rerouted nets routed again"
+tee -quiet -file $reports/${tag}_incremental.txt { global_route -end_incremental -verbose }
+
+# A new cell changes the pin access of the cells beside it, and the detailed
+# router stopped with DRT-1231 (a pin without access point) on a net that
+# no repair had touched. So the nets of every cell within ECO_NEIGHBOUR_UM
+# of a new, resized or moved cell are routed again too, on their guides.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    lappend touched [$inst getBBox]
+  } else {
+    lassign [dict get $cells $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      lappend touched [$inst getBBox]
+    }
+  }
+}
+set neighbours 0
+proc near_touched {inst boxes reach} {
+  set box [$inst getBBox]
+  foreach other $boxes {
+    if {[$box xMin] <= [$other xMax] + $reach && [$other xMin] - $reach <= [$box xMax] &&
+        [$box yMin] <= [$other yMax] + $reach && [$other yMin] - $reach <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Touched cells are binned by row span so that each cell is compared with
+# the few boxes near it.
+set bin_size [expr {10 * $dbu}]
+set bins [dict create]
+foreach box $touched {
+  for {set bx [expr {([$box xMin] - $reach) / $bin_size}]} {$bx <= ([$box xMax] + $reach) / $bin_size} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach) / $bin_size}]} {$by <= ([$box yMax] + $reach) / $bin_size} {incr by} {
+      dict lappend bins $bx,$by $box
+    }
+  }
+}
+set extra_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  set key [expr {$ix / $bin_size}],[expr {$iy / $bin_size}]
+  if {![dict exists $bins $key] || ![near_touched $inst [dict get $bins $key] $reach]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      dict set extra_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $extra_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$tag: [dict size $extra_nets] nets of $neighbours neighbouring cells routed again"
+
+detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
+filler_placement [concat {*}[lmap vt $::env(VT_TAGS) {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+check_placement -verbose
+check_supply_pins
+check_macros
+tee -quiet -file $reports/${tag}_antennas.txt { check_antennas }
+
+# The database is saved ahead of extraction, which drops the router's patches.
+write_checkpoint $eco_out
+
+# AFTER
+extract_and_read $design_dir/$eco_out.spef
+report_round ${tag}_after
+set drc_count 0
+if {[file exists $reports/${tag}_drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/${tag}_drc.rpt]]
+}
+set channel [open $reports/${tag}_summary.txt w]
+puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock nets with slow pins" \
+  $setup_ps $hold_ps $electrical [dict size $slow_clocks]]
+puts $channel "repair: $added cells added, $clock_buffers clock pin buffers, $rerouted nets routed again"
+puts $channel [format "after: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, %d electrical violations, %d clock nets with slow pins, %d routing violations" \
+  [worst_slack_ps max slow] [worst_slack_ps min slow] [worst_slack_ps min fast] \
+  [regexp -all -line {\(VIOLATED\)} [exec cat $reports/${tag}_after_electrical.txt]] \
+  [dict size [slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]] $drc_count]
+close $channel
+puts [exec cat $reports/${tag}_summary.txt $reports/${tag}_after_slack_slow.txt $reports/${tag}_after_hold_fast.txt]
