@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 2.676
+# The M5 pairs stand at least 1 um clear of every SRAM's pin edge (the left
+# edge of an R0 bank, the right edge of an MY one). At an offset of 2.676 a
+# pair ran 0.36 um beside bank 4's pins, where detailed routing spent most of
+# its time and left one M2 spacing violation; with the ten pin edges at
+# their places, 1.98 is the offset that clears all of them.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 1.98
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
