@@ -1021,10 +1021,10 @@ The flow's repairs work to tighter rules than sign-off, so that the layout arriv
   routed database and repairs what is left: hold to a 5 ps margin with HB1xp67, slew and
   capacitance as above, setup to a 10 ps margin at the top, and every clock pin whose slew at the
   slow corner is over 70 ps gets a ``BUFx4`` of its own. The cells that the repairs leave alone
-  are locked while the new ones are legalized. Only the nets whose pins changed or moved, and the
-  nets of the cells within 1 um of a new or changed cell (whose pin access the new cells change),
-  lose their wires, and only those are routed again. A round with nothing to repair passes its
-  database on unchanged.
+  are locked while the new ones are legalized, the nets whose pins changed or moved get new global
+  routes, and every signal net is then routed again in detail on its global route: where the
+  other nets kept their wires, the detailed router stopped on pins whose access points those
+  wires blocked (DRT-1231). A round with nothing to repair passes its database on unchanged.
 
 Modes and test
 ==============

@@ -1,14 +1,15 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # ROUTED ECO ROUND
-# One round of repair on a routed database, ECO_IN to ECO_OUT: parasitics
-# are extracted from the routed wires, then hold, slew, capacitance and
+# One round of repair on a routed database, ECO_IN to ECO_OUT: with the
+# parasitics extracted from the routed wires, hold, slew, capacitance and
 # (where ECO_SETUP is set) setup are repaired, and clock pins whose slew is
 # over ECO_CLOCK_SLEW_PS get a buffer of their own. Cells that the repairs
-# leave as they were are locked while the new ones are legalized, only the
-# nets whose pins changed or moved lose their wires, and those are routed
-# again incrementally. A round with nothing to repair writes the database
-# unchanged. The stage runs two rounds, the second on the first's wires.
+# leave as they were are locked while the new ones are legalized, the nets
+# whose pins changed or moved get new global routes, and every signal net
+# is routed again in detail. A round with nothing to repair writes the
+# database unchanged. The stage runs two rounds, the second on the first's
+# wires.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set tag $::env(ECO_TAG)
@@ -179,91 +180,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved are routed again.
+# Nets whose pins changed or moved get new global routes.
 set rerouted 0
-set changed {}
 foreach net [signal_nets] {
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr rerouted
-    foreach iterm [$net getITerms] {
-      dict set changed [[$iterm getInst] getName] 1
-    }
   }
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
-puts "$tag: $added cells added, $clock_buffers clock pin buffers, $rerouted nets routed again"
+puts "$tag: $added cells added, $clock_buffers clock pin buffers, $rerouted nets with new global routes"
 tee -quiet -file $reports/${tag}_incremental.txt { global_route -end_incremental -verbose }
 
-# A new cell changes the pin access of the cells beside it, and the detailed
-# router stopped with DRT-1231 (a pin without access point) on a net that
-# no repair had touched. So the nets of every cell within ECO_NEIGHBOUR_UM
-# of a new, resized or moved cell are routed again too, on their guides.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * $dbu)}]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    lappend touched [$inst getBBox]
-  } else {
-    lassign [dict get $cells $name] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      lappend touched [$inst getBBox]
-    }
-  }
-}
-set neighbours 0
-proc near_touched {inst boxes reach} {
-  set box [$inst getBBox]
-  foreach other $boxes {
-    if {[$box xMin] <= [$other xMax] + $reach && [$other xMin] - $reach <= [$box xMax] &&
-        [$box yMin] <= [$other yMax] + $reach && [$other yMin] - $reach <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-# Touched cells are binned by row span so that each cell is compared with
-# the few boxes near it.
-set bin_size [expr {10 * $dbu}]
-set bins [dict create]
-foreach box $touched {
-  for {set bx [expr {([$box xMin] - $reach) / $bin_size}]} {$bx <= ([$box xMax] + $reach) / $bin_size} {incr bx} {
-    for {set by [expr {([$box yMin] - $reach) / $bin_size}]} {$by <= ([$box yMax] + $reach) / $bin_size} {incr by} {
-      dict lappend bins $bx,$by $box
-    }
-  }
-}
-set extra_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] ix iy
-  set key [expr {$ix / $bin_size}],[expr {$iy / $bin_size}]
-  if {![dict exists $bins $key] || ![near_touched $inst [dict get $bins $key] $reach]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
-      dict set extra_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $extra_nets {
+# Every signal net is then routed again in detail on its global route. Where
+# the other nets kept their wires, the detailed router stopped with DRT-1231
+# (a pin without access point) twice, 15 and 25 minutes in, on flops beside
+# the new cells in the FIFO storage, whose access points the kept wires
+# blocked; with every wire removed, pin access is that of a first route.
+foreach net [signal_nets] {
   set wire [$net getWire]
-  if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "$tag: [dict size $extra_nets] nets of $neighbours neighbouring cells routed again"
 
 detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
 filler_placement [concat {*}[lmap vt $::env(VT_TAGS) {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
@@ -285,7 +224,7 @@ if {[file exists $reports/${tag}_drc.rpt]} {
 set channel [open $reports/${tag}_summary.txt w]
 puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock nets with slow pins" \
   $setup_ps $hold_ps $electrical [dict size $slow_clocks]]
-puts $channel "repair: $added cells added, $clock_buffers clock pin buffers, $rerouted nets routed again"
+puts $channel "repair: $added cells added, $clock_buffers clock pin buffers, $rerouted nets with new global routes"
 puts $channel [format "after: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, %d electrical violations, %d clock nets with slow pins, %d routing violations" \
   [worst_slack_ps max slow] [worst_slack_ps min slow] [worst_slack_ps min fast] \
   [regexp -all -line {\(VIOLATED\)} [exec cat $reports/${tag}_after_electrical.txt]] \
