@@ -74,6 +74,24 @@ proc slow_clock_pins {limit_ps} {
   return $found
 }
 
+# Pins over the library's limits: slews over ECO_SLEW_LIMIT_PS in the
+# flow's report (which holds them to the SDC's tighter 150 ps) and every
+# capacitance violation (the SDC sets no capacitance limit of its own).
+proc electrical_misses {file} {
+  set misses 0
+  set section ""
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set section $kind
+    } elseif {[regexp {^\s*\S+\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> limit value slack]} {
+      if {($section eq "slew" && $value > $::env(ECO_SLEW_LIMIT_PS)) || $section eq "capacitance"} {
+        incr misses
+      }
+    }
+  }
+  return $misses
+}
+
 proc report_round {prefix} {
   global reports
   foreach corner $::env(CORNERS) {
@@ -109,13 +127,16 @@ read_parasitics $design_dir/$eco_in.spef
 report_round ${tag}_before
 set setup_ps [worst_slack_ps max slow]
 set hold_ps [expr {min([worst_slack_ps min slow], [worst_slack_ps min fast])}]
-set electrical [regexp -all -line {\(VIOLATED\)} [exec cat $reports/${tag}_before_electrical.txt]]
+set electrical [electrical_misses $reports/${tag}_before_electrical.txt]
 set slow_clocks [slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]
-puts [format "%s before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock nets with slow pins" \
+puts [format "%s before: setup %.1f ps, hold %.1f ps, %d pins over the library's limits, %d clock nets with slow pins" \
   $tag $setup_ps $hold_ps $electrical [dict size $slow_clocks]]
 
-set setup_repair [expr {$::env(ECO_SETUP) && $setup_ps < $::env(ECO_SETUP_MARGIN_PS)}]
-set hold_repair [expr {$hold_ps < $::env(ECO_HOLD_MARGIN_PS)}]
+# A round repairs only where something misses, and then repairs to the
+# margins: another round would route the whole level again for slack that
+# is already met.
+set setup_repair [expr {$::env(ECO_SETUP) && $setup_ps < 0}]
+set hold_repair [expr {$hold_ps < 0}]
 if {!$setup_repair && !$hold_repair && $electrical == 0 && [dict size $slow_clocks] == 0} {
   puts "$tag: nothing to repair"
   write_checkpoint $eco_out
@@ -222,12 +243,12 @@ if {[file exists $reports/${tag}_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [exec cat $reports/${tag}_drc.rpt]]
 }
 set channel [open $reports/${tag}_summary.txt w]
-puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d electrical violations, %d clock nets with slow pins" \
+puts $channel [format "before: setup %.1f ps, hold %.1f ps, %d pins over the library's limits, %d clock nets with slow pins" \
   $setup_ps $hold_ps $electrical [dict size $slow_clocks]]
 puts $channel "repair: $added cells added, $clock_buffers clock pin buffers, $rerouted nets with new global routes"
-puts $channel [format "after: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, %d electrical violations, %d clock nets with slow pins, %d routing violations" \
+puts $channel [format "after: setup %.1f ps, hold slow %.1f ps, hold fast %.1f ps, %d pins over the library's limits, %d clock nets with slow pins, %d routing violations" \
   [worst_slack_ps max slow] [worst_slack_ps min slow] [worst_slack_ps min fast] \
-  [regexp -all -line {\(VIOLATED\)} [exec cat $reports/${tag}_after_electrical.txt]] \
+  [electrical_misses $reports/${tag}_after_electrical.txt] \
   [dict size [slow_clock_pins $::env(ECO_CLOCK_SLEW_PS)]] $drc_count]
 close $channel
 puts [exec cat $reports/${tag}_summary.txt $reports/${tag}_after_slack_slow.txt $reports/${tag}_after_hold_fast.txt]
