@@ -882,7 +882,9 @@ the partitions' M5 pins and on the SRAMs' M4 supply stripes, and wide M8 and M9 
 gap (2.010 um) and the south strip (4.05 um) are too low for an M6 strap of their own, so the top's
 M5 straps must cross them unbroken. The grid keeps 0.3 um from the partitions' north and south
 edges and none below the SRAMs. With the 1.2 um halo of the first layout, the band's rows were
-joined to the grid through their rails only and dropped 14%. VDD and
+joined to the grid through their rails only and dropped 14%. The top's M5 strap pairs stand at
+least 1 um clear of every SRAM pin edge (the left edge of an R0 bank, the right edge of an MY one),
+which at the 5.4 um pitch and the banks' places leaves one offset. VDD and
 VSS bumps on M9 on a 40 um grid (7 columns by 4 rows over the 272.6 × 173.9 um die, the two nets
 alternating) are the sources for the drop analysis.
 

@@ -124,6 +124,51 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - 2,863.1 um2 cells, 59.1% of the top's own area
      - `second_pass.rst`_
 
+   * - ECO stage development, on copies of the second pass's routed databases
+     - both
+     - ECO rounds, four stopped in detailed routing (partition), one stopped in it (top)
+     -
+     -
+     -
+     -
+     - up to 16,282 in a stopped round
+     -
+     - `eco_stage.rst`_
+
+   * - Larger hold margin (15 ps) in place of the ECO, stopped in detailed routing
+     - ``fbc_channel``
+     - global routing
+     - +22.1 (clk_vec)
+     - 0
+     - FF +11.4
+     - none
+     - not routed
+     - 3,658 more RVT cells than the second pass (hold share about 9.8%)
+     - `eco_stage.rst`_
+
+   * - Third pass, partition through the ECO stage
+     - ``fbc_channel``
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +67.4 (clk_vec)
+     - 0
+     - FF +4.2
+     - none
+     - 0
+     - 4,257.9 um2 cells, 59.5% of the core
+     - `third_pass.rst`_
+
+   * - Top grid with M5 pairs clear of the SRAM pin edges, second pass's partition, stopped in
+       detailed routing
+     - ``fbc_top``
+     - detailed routing, six passes
+     - -20.4 (clk_core, global routes)
+     - -202.7 (global routes)
+     - FF -24.6 (global routes)
+     - none
+     - 49 after six passes, 47 at bank 4's pin edge
+     -
+     - `third_pass.rst`_
+
    * - Channel FIFO reset and handshake
      - ``fbc_ch_fifo``
      - proof and unit simulation
@@ -136,6 +181,8 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - `fifo_reset.rst`_
 
 .. _second_pass.rst: second_pass.rst
+.. _third_pass.rst: third_pass.rst
+.. _eco_stage.rst: eco_stage.rst
 .. _fifo_reset.rst: fifo_reset.rst
 .. _rtl_freeze.rst: rtl_freeze.rst
 .. _top_first_route.rst: top_first_route.rst

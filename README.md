@@ -13,36 +13,39 @@ clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
 ## Targets and results
 
-Every figure below comes from the second pass (`runs/second_pass.rst`): both levels rebuilt from
-an empty build folder in a fresh clone, with the RTL of the freeze (commit a81fe2d) and the scripts
-of commit 1d9b53f, then `make -j3 signoff`. The records of that run list the runs added by hand
-(a `--record` run at each level and a repeat of each level's run after the pending list was
-brought up to date) and the own hold-buffer check run again after its negative test was mended.
+The partition's figures come from the third pass (`runs/third_pass.rst`): the second pass's routed
+partition through the routed ECO stage, then the final database, GDS, hand-off views and
+`signoff`, with the scripts of commit 60b6fd2 (sign-off at commit 3cb9c1c, own checks at commit
+2949889). The top's figures come from the second pass (`runs/second_pass.rst`): both levels
+rebuilt from an empty build folder in a fresh clone with the RTL of the freeze (commit a81fe2d) and
+the scripts of commit 1d9b53f, then `make -j3 signoff`. The top has not yet been rebuilt on the
+third pass's partition, nor with the ECO stage and the moved M5 straps of commits 363c169 to
+60b6fd2, so its figures are those of the earlier partition and scripts.
 
-| Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
+| Target (specification) | Partition `fbc_channel` (third pass) | Top `fbc_top` (second pass) | Run |
 |---|---|---|---|
 | Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
 | Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
 | About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,917 synthesized, besides SRAMs and partitions | sign-off `size` |
-| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.3% routed) | 54.2% of the top's own area (59.1% routed) | floorplan reports, own utilization check |
+| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54.2% of the top's own area (59.1% routed) | floorplan reports, own utilization check |
 | Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | floorplan report |
-| Setup and hold, both modes, SS, TT and FF | setup +71.2 ps (SS); hold -2.7 ps at FF on 4 scan hops (missed) | setup -76.7 ps (SS, the cfg_rdata crossing), clk_core met; hold -16.0 ps (FF func), -20.8 ps (FF shift), -3.0 ps (TT) (missed) | sign-off runs |
-| Flat timing across the hierarchy | | setup met everywhere (clk_core +15.5 ps at SS); hold -16.0 ps (clk_core FF), -2.7 ps (clk_vec FF), -53.3 ps (shift, drn_data outputs) (missed) | own flat timing |
-| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.3 to 269.1 ps, 52.8 ps | flat: up to 270.3 ps, 51.7 ps | route report, own clock-tree report (nominal, SS) |
-| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.7 to 177.8 ps | flat: 493.8 to 673.2 ps, 179.4 ps (missed; first pass 786.7 ps, 271.1 ps) | own clock-tree report (nominal, SS) |
-| Hold buffers under 8% of standard-cell area | 5.24% | 7.29% (first pass 15.47%) | own hold-buffer report |
-| SLVT at most 35% of cells | 2.46% | 4.88% | own SLVT report |
-| Static IR drop at most 3% per rail (shared between levels) | 0.103% VDD, 0.122% VSS against 1% | 1.30% VDD, 1.28% VSS against 2% (first pass 14.6%) | sign-off runs |
+| Setup and hold, both modes, SS, TT and FF | setup +67.4 ps (SS), +169.5 ps (TT), +198.3 ps (FF); hold +18.2 ps (SS), +10.4 ps (TT), +4.2 ps (FF) | setup -76.7 ps (SS, the cfg_rdata crossing), clk_core met; hold -16.0 ps (FF func), -20.8 ps (FF shift), -3.0 ps (TT) (missed) | sign-off runs |
+| Flat timing across the hierarchy | | second pass: setup met everywhere (clk_core +15.5 ps at SS); hold -16.0 ps (clk_core FF), -2.7 ps (clk_vec FF, the partition's scan hops, which the third pass's ECO stage repaired; flat timing not yet rerun), -53.3 ps (shift, drn_data outputs) (missed) | own flat timing |
+| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.2 to 266.3 ps, 50.1 ps | flat, second pass: up to 270.3 ps, 51.7 ps | flow reports, own clock-tree report (nominal, SS) |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat, second pass: 493.8 to 673.2 ps, 179.4 ps (missed; first pass 786.7 ps, 271.1 ps) | own clock-tree report (nominal, SS) |
+| Hold buffers under 8% of standard-cell area | 5.41% | 7.29% (first pass 15.47%) | own hold-buffer report |
+| SLVT at most 35% of cells | 2.45% | 4.88% | own SLVT report |
+| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | 1.30% VDD, 1.28% VSS against 2% (first pass 14.6%) | sign-off runs |
 | DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | DRC and LVS pass; one M2 spacing violation by bank 4 in the routing check (missed) | sign-off runs |
-| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.7 ps; 141 ps | 212.7 ps on 6 of 3,049 clock pins; 7 data pins up to 445 ps (missed; first pass 67 and 556) | sign-off runs |
-| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
-| No control output unknown after reset (four-state) | | pass on the final netlists of both levels | own four-state simulation |
+| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 212.7 ps on 6 of 3,049 clock pins; 7 data pins up to 445 ps (missed; first pass 67 and 556) | sign-off runs |
+| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains (third-pass partition netlists in the second pass's top) | own scan-shift simulation |
+| No control output unknown after reset (four-state) | | pass (third-pass partition netlists in the second pass's top) | own four-state simulation |
 | Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 28 of 30, 20 of 20; 99.5%, 98.6% | sign-off runs |
 
-Sign-off verdicts: `SIGNOFF OPEN fbc_channel` (26 passed; open: slack) and `SIGNOFF OPEN fbc_top`
-(24 passed; open: routing, slack, clocks, electrical, and levels, which follows the partition's
-OPEN). Power on the workload at TT is 2.74 mW for a partition and 80.1 mW for the top with its four
-partitions.
+Sign-off verdicts: `SIGNOFF PASS fbc_channel` (third pass; 26 passed) and `SIGNOFF OPEN fbc_top`
+(second pass; 24 passed; open: routing, slack, clocks, electrical, and levels, which then
+followed the partition's OPEN). Power on the workload at TT is 2.745 mW for a partition (third
+pass) and 80.1 mW for the top with its four partitions (second pass).
 
 ## Status
 
@@ -56,32 +59,44 @@ Closed:
   or a failing test.
 - Both levels rebuilt from a clean checkout to GDS, with hand-off views, and run through
   `signoff` and every own check by `make -j3 signoff` (`runs/second_pass.rst`).
+- The routed ECO stage at both levels (`flow/eco.tcl`, `runs/eco_stage.rst`): hold, slew,
+  capacitance, clock-pin slew and (at the top) setup repaired on extracted parasitics, then the
+  level routed again in detail.
+- The partition is signed off: `SIGNOFF PASS fbc_channel` after its ECO stage
+  (`runs/third_pass.rst`).
 - Four-state, scan shift, utilization, SLVT share and hold buffers pass at both levels; the top's
-  IR drop and its clock-domain crossings pass.
+  IR drop and its clock-domain crossings pass (second pass).
 
 Open:
 
-- Neither level is signed off. The partition misses hold by 2.7 ps at FF on four scan hops of the
-  encoder: global routing left hold at its 5 ps margin and detailed routing took 7.7 ps. The top
-  misses setup by 76.7 ps on the clk_vec to clk_ctl reply crossing, whose 1,000 ps bound the
-  partition's timing view shares out differently from flat timing (the view counts its
+- The top is not signed off, and has not been rebuilt on the signed-off partition. In the second
+  pass it missed setup by 76.7 ps on the clk_vec to clk_ctl reply crossing, whose 1,000 ps bound
+  the partition's timing view shares out differently from flat timing (the view counts its
   clk_vec insertion into the cfg_rdata arc), hold by up to 20.8 ps at FF on scan hops, clock-pin
   slew on one leaf in the channel buffers, seven data slews, and one M2 spacing violation by bank
-  4's pin edge. Hold repair and slew repair on the routed databases (an ECO stage) are not written
-  yet. `signoff/pending` lists each item with its figures.
-- clk_core reaches 673.2 ps with 179.4 ps of skew across the hierarchy, against 600 and 100.
+  4's pin edge. The ECO stage is written for these but has not yet run to the end on the top.
+  `signoff/pending` lists each item with its figures.
+- clk_core reaches 673.2 ps with 179.4 ps of skew across the hierarchy, against 600 and 100
+  (second pass).
+- Flat timing misses hold on the `drn_data` outputs in shift mode by up to 53.3 ps (second pass),
+  which the top's own timing, built on the partition's view, does not see.
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
   and the locked cell limits are twice the requirements' estimates (`signoff/pending`).
 
 Known weaknesses:
 
+- A repairing ECO round routes the whole level again in detail (43 minutes for the partition):
+  with the other wires kept, the router stopped on pins whose access the kept wires blocked
+  (`runs/eco_stage.rst`). Its repairs are judged on parasitics that new nets do not have yet,
+  so a second round follows whenever the first leaves a miss.
 - The FIFO handshake's proof is bounded (100 steps, about one flush round after power-up) and
   covers safety only; liveness rests on the randomized simulation. One surviving mutant (the
   park ending one edge early) has no port-level test (`runs/mutants.rst`).
 - The top's global routes are made from scratch after each repair round, which moves wires that
   no repair touched, so a round's gains are partly undone by the next route.
-- The mended grid runs an M5 strap through the band beside bank 4's pin edge, where detailed
-  routing needed 64 iterations and left one violation.
+- Detailed routing at the top spends most of its time at bank 4's pin edge. Moving the M5 strap
+  pairs clear of the SRAM pin edges did not change that (`runs/third_pass.rst`); the cause is the
+  routing demand there, which is not yet understood.
 - The hand-off SDCs source `/opt/signoff/sdc.tcl`, the sign-off command's helper for port
   budgets, so they read only where that command is installed.
 - The 24-cycle first-word latency is a partition-internal figure. The bench sees only the
@@ -119,7 +134,7 @@ the sign-off command that judges every level (`signoff help`). Only `SIGNOFF PAS
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make fifo` | the channel FIFO handshake's bounded proof and randomized simulation, each after its negative test |
 | `make channel`, `make top` | the physical flow through detailed placement, into `build/` |
-| `make final` | both levels to GDS, the partition with its hand-off views first, then the top with them (hours) |
+| `make final` | both levels to GDS through the routed ECO stage, the partition with its hand-off views first, then the top with them (hours) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, netlists, SPEF, the SDC of each mode, and the partition's LEF and Liberty (SS, TT, FF) |
 | `make -j3 signoff` | `signoff` on the partition, then on the top, and the own checks (scan shift, four-state, flat timing, clock tree, utilization, SLVT share, hold buffers), each after its negative test; the partition's run goes on while the top is built |
 
