@@ -138,3 +138,19 @@ second pass's build). Global routing had no overflow; after repair, clk_core set
 different placement. Detailed routing went 7,343, 1,091, 648, 95, 49 and 49 violations in its
 first six passes, 47 of the 49 at bank 4's pin edge (x 170 to 180 um, y 120 to 150 um, M2 to
 M6). The strap was not the cause of that corner's congestion, and the run was stopped there.
+
+The top's reply crossing, read from the second pass
+---------------------------------------------------
+
+The worst reply path of the second pass (``u_channel0/cfg_rdata[2]`` to
+``u_regs/reg_rdata[2]_reg``, -76.7 ps at SS) was read in the sign-off report and in the top's
+final DEF. The partition's arc to the pin is 436.1 ps, about 250 ps of it the clk_vec insertion;
+the partition's own share, flop to pin, has 118 ps of slack against its 300 ps, and 25 of the 32
+``cfg_rdata`` flops sit within 5 um of the north edge, the other seven 11 to 34 um from it (third
+pass's database). The top's part is
+610 ps over about 220 um, from x = 45 um to ``u_regs`` at the northeast corner, and three of its
+nets are detours: ``u_regs/net7411`` has 162 um of wire (65 um on M6, 75 um on M7) for two pins
+70 um apart, ``u_regs/net7321`` 189 um for 55 um and ``u_regs/_0295_`` 141 um for 42 um, each
+driven by a BUFx3, BUFx5 or OA21x2 with 27 to 39 fF of load. Global routing had read the path at
+-24.8 ps, so 52 ps came from the detailed routes. The ECO stage's setup repair on extracted
+parasitics is aimed at these nets; it has not yet run to the end on the top.
