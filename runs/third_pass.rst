@@ -154,3 +154,16 @@ nets are detours: ``u_regs/net7411`` has 162 um of wire (65 um on M6, 75 um on M
 driven by a BUFx3, BUFx5 or OA21x2 with 27 to 39 fF of load. Global routing had read the path at
 -24.8 ps, so 52 ps came from the detailed routes. The ECO stage's setup repair on extracted
 parasitics is aimed at these nets; it has not yet run to the end on the top.
+
+Top rebuild on the signed-off partition, started
+------------------------------------------------
+
+``make handoff NUM_THREADS=8`` was started in the second pass's fresh clone (scripts of commit
+60b6fd2) once the partition's views were written. Synthesis and the floorplan were reused; the
+grid (moved M5 pairs) and every later stage were redone. At the end of global routing (1,623 s,
+no overflow), with the flow's margins and estimates: clk_core setup +7.2 ps at SS, clk_ctl
+-12.4 ps (one endpoint, the ``cfg_rdata[2]`` reply into ``u_regs/core_addr[1]_reg``), every
+clk_vecN +171 ps or more; hold at FF -4.1 ps on clk_core (15 endpoints) and -1.5 ps on scan_clk
+(2), every other clock met. The second pass read -2.5 ps, -24.8 ps and -14.0 ps at the same
+point. Detailed routing, the ECO stage and the top's sign-off had not run when this record was
+written.
