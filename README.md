@@ -15,8 +15,8 @@ clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
 The partition's figures come from the third pass (`runs/third_pass.rst`): the second pass's routed
 partition through the routed ECO stage, then the final database, GDS, hand-off views and
-`signoff`, with the scripts of commit 60b6fd2 (sign-off at commit 3cb9c1c, own checks at commit
-2949889). The top's figures come from the second pass (`runs/second_pass.rst`): both levels
+`signoff`, with the scripts of commit 60b6fd2 (sign-off and own checks at commit
+3cb9c1c). The top's figures come from the second pass (`runs/second_pass.rst`): both levels
 rebuilt from an empty build folder in a fresh clone with the RTL of the freeze (commit a81fe2d) and
 the scripts of commit 1d9b53f, then `make -j3 signoff`. The top has not yet been rebuilt on the
 third pass's partition, nor with the ECO stage and the moved M5 straps of commits 363c169 to
@@ -69,7 +69,8 @@ Closed:
 
 Open:
 
-- The top is not signed off, and has not been rebuilt on the signed-off partition. In the second
+- The top is not signed off, and has not been rebuilt on the signed-off partition (a rebuild
+  reached global routing, `runs/third_pass.rst`). In the second
   pass it missed setup by 76.7 ps on the clk_vec to clk_ctl reply crossing, whose 1,000 ps bound
   the partition's timing view shares out differently from flat timing (the view counts its
   clk_vec insertion into the cfg_rdata arc), hold by up to 20.8 ps at FF on scan hops, clock-pin
