@@ -165,5 +165,13 @@ no overflow), with the flow's margins and estimates: clk_core setup +7.2 ps at S
 -12.4 ps (one endpoint, the ``cfg_rdata[2]`` reply into ``u_regs/core_addr[1]_reg``), every
 clk_vecN +171 ps or more; hold at FF -4.1 ps on clk_core (15 endpoints) and -1.5 ps on scan_clk
 (2), every other clock met. The second pass read -2.5 ps, -24.8 ps and -14.0 ps at the same
-point. Detailed routing, the ECO stage and the top's sign-off had not run when this record was
-written.
+point.
+
+Detailed routing then took 1,743 s and ended with no violation: 7,249, 1,021, 702, 84, 9, 8, 8
+and 0 in its passes, with no stall at bank 4's pin edge (the second pass needed 64 passes there,
+and the grid experiment above stalled at 49). Whether the moved straps or the new placement made
+the difference is not known. The route stage's report, on extracted parasitics: setup clk_core
+-6.9 ps at SS (6 endpoints), clk_ctl -17.0 ps (2, the reply crossing; -76.7 ps in the second
+pass), every clk_vecN +200 ps or more; hold at FF -10.0 ps on clk_core (44 endpoints) and on
+scan_clk (36), +14.5 ps or more at SS; no pin over the library's slew or capacitance limits.
+The ECO stage had started and the top's sign-off had not run when this record was written.

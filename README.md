@@ -70,7 +70,8 @@ Closed:
 Open:
 
 - The top is not signed off, and has not been rebuilt on the signed-off partition (a rebuild
-  reached global routing, `runs/third_pass.rst`). In the second
+  was routed clean, with setup -17.0 ps and FF hold -10.0 ps in the flow's report before its ECO
+  stage, `runs/third_pass.rst`). In the second
   pass it missed setup by 76.7 ps on the clk_vec to clk_ctl reply crossing, whose 1,000 ps bound
   the partition's timing view shares out differently from flat timing (the view counts its
   clk_vec insertion into the cfg_rdata arc), hold by up to 20.8 ps at FF on scan hops, clock-pin
