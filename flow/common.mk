@@ -66,6 +66,8 @@ CLOCK_NET_RULES ?= 1
 # A script that prepares the database for detailed routing, or none. It is
 # stamped as an input of that stage.
 ROUTE_PREPARE_TCL ?=
+# A script that holds cells in place for global placement, or none.
+PLACE_ANCHORS_TCL ?=
 # Slew and capacitance repair on global routes keeps these shares (percent)
 # of the limits in hand.
 SLEW_MARGIN_PERCENT ?= 15

@@ -107,6 +107,7 @@ MIN_CLOCK_LAYER   ?= M5
 CLOCK_WIRE_LAYER  ?= M5
 PLACE_DENSITY     ?= 0.62
 PLACE_SETUP_REPAIR := 1
+PLACE_ANCHORS_TCL  := $(FLOW_DIR)/fbc_top_anchors.tcl
 
 # SETUP REPAIR
 # Sign-off read the first routed pass 44 ps worse than its global routes.

@@ -11,9 +11,20 @@ set_dont_use $::env(DONT_USE_PLACE)
 remove_buffers
 buffer_ports -inputs -outputs
 
+# ANCHORS
+# A level can hold some cells in place while the placer gathers their cones
+# around them. They are released for legalisation and repair afterwards.
+set anchors {}
+if {$::env(PLACE_ANCHORS_TCL) ne ""} {
+  source $::env(PLACE_ANCHORS_TCL)
+}
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+foreach inst $anchors {
+  $inst setPlacementStatus PLACED
+}
 
 # CHECKS
 check_supply_pins 0
