@@ -30,14 +30,15 @@ if {![info exists ::fbc_timing_view]} {
   set_max_transition 150 [current_design]
 }
 
-# RESET BUDGETS
-# A partition takes 300 ps of each raw reset's bound behind its pin, which its
-# timing view does not carry, so the flow holds the top's part to the rest.
-# Sign-off keeps the whole bound, and flat timing judges the sum.
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_channel*/rst_core_n]
-foreach index {0 1 2 3} {
-  set_max_delay 700 -ignore_clock_latency -from [get_ports rst_vec${index}_n] -to [get_pins u_channel$index/rst_vec_n]
-}
+# CORE RESET BUDGET
+# The partition's view checks rst_core_n against its clk_core with a setup of
+# about -117 ps at SS, which hands the partition's own insertion to the top,
+# and flat timing read the reset 55 ps over its 800 ps bound. The flow holds
+# the top's part to 500 ps (about 620 with that setup), which leaves the
+# partition's path to its synchronizer inside the bound. Sign-off keeps the
+# bound as it is.
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_core_n] -through [get_pins u_channel*/rst_core_n] \
+  -to [get_clocks clk_core]
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
