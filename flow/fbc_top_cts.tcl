@@ -631,8 +631,31 @@ foreach inst $srams sram_pin $sram_pins {
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $best 0]
+  set lead [lindex $best 1]
+
+  # Where every net beside the macro comes too late, the buffer hangs on its
+  # side's outer splitter net, which comes before any register of the SRAM
+  # row, behind as many delay buffers as bring the lead to its goal.
+  set step $::env(CLOCK_DELAY_STEP_PS)
+  set row_side [expr {$x < $center_x ? "west" : "east"}]
+  if {$lead < $sram_lead - $step / 2.0 && [dict exists $outer_nets $row_side]} {
+    set outer_net [dict get $outer_nets $row_side]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $outer_net
+    set lead [expr {[mean [arrivals_of [capture_arrivals clk_core] $register_names]] - [sram_arrival $inst]}]
+    puts [format "SRAM %s: %.1f ps ahead on %s" [$inst getName] $lead [$outer_net getName]]
+    set delays 0
+    while {$lead > $sram_lead + $step / 2.0 && $delays < 12} {
+      buffer_loads [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] ${name}_delay_$delays \
+        $::delay_buffer [expr {$x + 2 * $side}] $y
+      incr delays
+      set lead [expr {[mean [arrivals_of [capture_arrivals clk_core] $register_names]] - [sram_arrival $inst]}]
+    }
+    puts [format "SRAM %s: the nets beside it lead by %.1f ps at best, so its clock comes from %s behind %d delay buffers" \
+      [$inst getName] [lindex $best 1] [$outer_net getName] $delays]
+  }
   puts [format "SRAM %s: clock from %s, %.1f ps ahead of its %d input registers" \
-    [$inst getName] [[lindex $best 0] getName] [lindex $best 1] [llength $registers]]
+    [$inst getName] [[[$buffer findITerm A] getNet] getName] $lead [llength $registers]]
 }
 
 # LONG CLOCK WIRES
