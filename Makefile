@@ -90,6 +90,22 @@ handoff: final
 	$(MAKE) --no-print-directory $(call hold_report,fbc_top)
 	$(FLOW) DESIGN=fbc_top PARTITION_STAGE=final HANDOFF_REPORT=$(call hold_report,fbc_top) flow-handoff
 
+# COMMITTED HAND-OFF VIEWS
+# The text views of each level's hand-off (abstract, Liberty, the SDC of each
+# mode and corner, the hold report, and the checksums that cover the GDS,
+# netlist and parasitics) are kept in handoff/. Sign-off's rebuilt check holds
+# each of them to the one just built.
+HANDOFF_LEVELS := fbc_channel fbc_top
+
+.PHONY: handoff-commit
+handoff-commit: handoff
+	@for level in $(HANDOFF_LEVELS); do \
+	  rm -rf handoff/$$level && mkdir -p handoff/$$level && \
+	  tar -C build/handoff/$$level --exclude='./*.gds' --exclude='./*.spef' --exclude='./*.v' -cf - . \
+	    | tar -C handoff/$$level -xf - || exit 1; \
+	done
+	@echo "hand-off views copied to handoff/"
+
 # CLOCK BREAKDOWN
 # The top's clk_core network stage by stage, from a stage's database
 # (BREAKDOWN_STAGE, routed by default).

@@ -6,6 +6,28 @@ synth = "build/fbc_channel/synth.v"
 odb = "build/fbc_channel/final.odb"
 gds = "build/fbc_channel/final.gds"
 
+# Committed hand-off views, against the ones that make handoff just built.
+# The checksums cover the GDS, netlist and parasitics.
+[[rebuilt]]
+committed = "handoff/fbc_channel/*.lef"
+built = "build/handoff/fbc_channel/*.lef"
+
+[[rebuilt]]
+committed = "handoff/fbc_channel/*.lib"
+built = "build/handoff/fbc_channel/*.lib"
+
+[[rebuilt]]
+committed = "handoff/fbc_channel/constraints/*.sdc"
+built = "build/handoff/fbc_channel/constraints/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/fbc_channel/*.rst"
+built = "build/handoff/fbc_channel/*.rst"
+
+[[rebuilt]]
+committed = "handoff/fbc_channel/SHA256SUMS"
+built = "build/handoff/fbc_channel/SHA256SUMS"
+
 # The top's SRAM wrappers stand among the bench files, since the partition is
 # tested where it stands in the top.
 [[macro]]
