@@ -850,8 +850,15 @@ Placement
   (x = 94.352 to 166.224 um), above the channel between partitions 1 and 2. The drain output
   registers sit at the north edge of that region, under the ``drn_*`` pins.
 - The register block and the ``clk_ctl`` mux sit in a 12 um strip at the east end of the band,
-  beside the register port and the clock entry. The ``clk_core`` mux stands in the band above the
-  channel between partitions 1 and 2, where the clock trunk's centre is (section Clock trees).
+  beside the register port and the clock entry. The read-data register of ``fbc_regs`` is the
+  exception. The four partitions' ``cfg_rdata`` replies meet there under a 1,000 ps bound, about
+  365 ps of which is spent inside the partition, and from the east strip the western replies ran
+  the length of the band and back through the read multiplexer (766 ps in the top in run E). Its
+  32 flops are held in four rows of eight, 4 um above the partitions and centred between the
+  outermost reply pins (x = 150 um), while global placement runs, so that the multiplexer gathers
+  between the reply pins and the register. They are then released for legalization. The
+  ``clk_core`` mux stands in the band above the channel between partitions 1 and 2, where the
+  clock trunk's centre is (section Clock trees).
 
 Pins
 ----
@@ -890,8 +897,12 @@ VSS bumps on M9 on a 40 um grid (7 columns by 4 rows over the 272.2 × 173.9 um 
 checkerboard with VDD at the south-west bump) are the sources for the drop analysis. The columns
 are centred on the die (x = 16.08 + 40k um) and the rows stand 14 um north of centre
 (y = 40.94 + 40k um), so that the two northern rows feed the SRAM band at its south and north
-straps; centred rows read 4.84% against 3.97% on VDD. Each bump feeds its net at the nearest M8
-to M9 crossing. M8 and M9 have 2 um straps at a 10 um pitch for each net: with 1.6 um at 20 um the
+straps; centred rows read 4.84% against 3.97% on VDD. A bump's pad is taken as a square of half
+the pitch (20 um), and the bump feeds its net at every crossing of the net's M9 and M8 straps
+under the pad, two to four for each bump. A single feed point at the crossing nearest the bump's
+centre reads the drop of a pad far smaller than the pitch allows. On run E's layout one point a
+bump read 3.01% on VDD and 2.30% on VSS, the 20 um pad 1.95% and 1.66%, and a 16 um pad 1.95%
+and 2.01%. M8 and M9 have 2 um straps at a 10 um pitch for each net: with 1.6 um at 20 um the
 bump-fed drop was 3.97%, nearly all of it spreading from the bumps through M9 and M8 in the band.
 
 The static drop of the two levels adds up, so we share the 3% out by level. The top carries the
@@ -962,9 +973,11 @@ band.
   two partition pins directly, so the four pins are reached over wires of equal length (an H of
   68 um arms and 42 um legs).
 - Trunk wires run over the partitions on M6 and M7, where only the top's crossing nets compete,
-  under a rule of double width and spacing on M5 to M7, which halves their resistance. BUFx16f
-  drives 25 to 50 fF in 27 to 36 ps at SS, so a stage of 70 to 120 um of such wire costs about
-  35 to 45 ps.
+  under a rule of double spacing on M5 to M7. The rule is built with double width as well, but its
+  wires take each layer's own width for detailed routing: on M5 a wider wire broke the layer's
+  rectangles-only rule at every jog, and on M6 and M7 a width of exactly twice the minimum is
+  barred (M6.W.3 and M7.W.3). BUFx16f drives 25 to 50 fF in 27 to 36 ps at SS, so a stage of 70 to
+  120 um of such wire costs about 35 to 45 ps.
 - The centre net also feeds the top's ``clk_core`` mux, which stands in the band above the middle
   channel. The mux is an AO22x2, so two BUFx24 beside it drive the top's root nets, under the
   trunk rule: a near one for the register tree, the drain tap and the two middle clock gates, and
@@ -995,7 +1008,10 @@ band.
   the register nearest that pin, at the net driven within 40 um of the pin that brings the edge
   nearest 20 ps ahead of the macro's input registers. This buys SRAM input hold at the fast corner, where the typical-only
   model keeps its 50 ps hold time, and read-path setup. The input setup paths have over 500 ps
-  to spare.
+  to spare. In run E every such net came after the registers at most macros (leads of -35.5 to
+  +0.1 ps), and the SRAM hold fixes doubled. Where the best net beside the macro leads by less
+  than the goal less half a delay step, the buffer hangs on its side's outer splitter net
+  instead, behind as many delay buffers as bring the lead to the goal.
 - The registers of one port interface stay within 30 ps of their mean arrival.
 
 clk_vec
@@ -1059,6 +1075,11 @@ The flow's repairs work to tighter rules than sign-off, so that the layout arriv
   without this rule.
 - Repair on global routes keeps 15% of the slew limit and 10% of the capacitance limit in hand,
   since extraction after detailed routing reads the top's long nets slower than global routing.
+- The partition's timing view checks ``rst_core_n`` against the partition's ``clk_core`` with a
+  setup of about -117 ps at SS, which hands the partition's own clock insertion to the top, so
+  the top's timing read the reset inside its 800 ps bound while flat timing read it 55.3 ps over
+  (run E). The flow's constraints bound the top's part, from the port to each partition pin, at
+  500 ps against ``clk_core`` (about 620 ps with that setup). Sign-off keeps the 800 ps bound.
 - Hold is repaired at both corners with a 5 ps margin, using the kit's delay cells, which no other
   repair may use. HB1xp67 gives the delay of a BUFx2 in four fifths of its area. The top's
   fail-vector inputs miss hold by up to about 150 ps at FF, since the partition's timing view adds
