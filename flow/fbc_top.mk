@@ -105,7 +105,12 @@ MAX_ROUTING_LAYER ?= M7
 # M4 and below the routed clk_core came out up to 370 ps later than the tree.
 MIN_CLOCK_LAYER   ?= M5
 CLOCK_WIRE_LAYER  ?= M5
-PLACE_DENSITY     ?= 0.62
+# At 0.62 the placer spilled about half of each outer channel buffer's
+# registers into the strips at the die's ends, 100 um and more from the
+# merge, and the read pointer's paths crossed the band twice (run F: -250 ps
+# on global routes). At 0.76 the buffers stay beside the merge, and setup is
+# met on global routes.
+PLACE_DENSITY     ?= 0.76
 PLACE_SETUP_REPAIR := 1
 PLACE_ANCHORS_TCL  := $(FLOW_DIR)/fbc_top_anchors.tcl
 
