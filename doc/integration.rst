@@ -511,9 +511,9 @@ The partition's supply pins are eleven M5 straps of each net, VSS at x = 3.696 +
 - The plan puts VDD and VSS bumps on M9 on a 40 um grid, 7 columns by 4 rows, in a checkerboard
   with VDD at the south-west bump, columns centred on the die and rows 14 um north of centre, so
   that the two northern rows feed the SRAM band's edge straps (Siracusa-FBC Specification,
-  section Power grid). The bumps belong to the chip. Sign-off's drop analysis is fed at each
-  bump's nearest M8 to M9 crossing of its net, which ``make power-sources`` takes from the routed
-  DEF (``scripts/power_sources.py``).
+  section Power grid). The bumps belong to the chip. Sign-off's drop analysis takes each bump's
+  pad as a square of half the pitch (20 um) and feeds the bump's net at every M9 to M8 crossing
+  under it, which ``make power-sources`` takes from the routed DEF (``scripts/power_sources.py``).
 
 IR drop
 -------
@@ -539,12 +539,12 @@ SRAMs count 62.1 mW, where the requirements assume 27 mW for them in all.
      - third pass
    * - ``fbc_top``, with its partitions
      - 2.0% (12.6 mV)
-     - fed at the bumps 3.97%, 3.61% (missed); fed along every M9 pin 1.30%, 1.28%
-     - 80.1 mW
-     - second pass's database, bump feed from the record of the top's bump-fed drop
+     - 1.95%, 1.66% fed under 20 um bump pads (3.01%, 2.30% with one point a bump)
+     - 68.6 mW
+     - run E's final database, ``signoff run --only ir`` (record of runs F and H)
    * - both
      - 3.0% (18.9 mV)
-     - about 4.1% on VDD and 3.7% on VSS with the bump feed, adding figures of two runs
+     - about 2.05% on VDD and 1.78% on VSS, adding figures of two runs
      -
      -
 
@@ -687,16 +687,16 @@ following.
   rebuild on the signed-off partition routed without violations. Before its ECO stage the flow's
   report read setup −6.9 ps on ``clk_core`` and −17.0 ps on the reply crossing at SS, and hold
   −10.0 ps at FF.
-- ``clk_core`` reached 673.2 ps with 179.4 ps of skew across the hierarchy in the second pass,
-  against 600 ps and 100 ps. The top's clock structure is being redesigned, and every top clock
-  figure is pending.
-- Flat timing in the second pass missed hold on the ``drn_data`` outputs in ``shift`` by up to
-  53.3 ps (FF), which the top's timing on the partition view does not see. Flat timing has not
-  been rerun on the third pass's partition.
+- ``clk_core`` reaches every sink within 425.6 ps but spreads 176.4 ps across the hierarchy
+  against 100 ps (run E, nominal at SS): the drain output registers, held early by the drain
+  port's budget, stand at 249.2 ps.
+- Flat timing on run E meets hold in both modes at every corner and misses setup at SS on
+  ``clk_core`` (-61.0 ps) and on the ``rst_core_n`` bound into ``u_channel0`` (-55.3 ps), which
+  the top's timing on the partition view does not see.
 - The top is 1.57:1, not about 2:1 (Siracusa-FBC Specification, section Floorplan).
 - The SRAMs are the kit's stand-ins, with a typical view only and empty layout.
-- The drop figures rest on a feed along the M9 pins, not on the bump grid, and the top's figure
-  is of the grid before the M5 straps moved.
+- The drop figures rest on the plan's bump grid with pads of half the pitch. A smaller pad reads
+  more (run E: 2.01% on VSS with 16 um pads).
 - The first-word latency of 24 vector cycles is a partition-internal figure. The bench checks a
   32 ns bound end to end at the drain port only.
 - Arming assumes that the tester sends no pattern start between the ``CONTROL`` write and its

@@ -847,7 +847,10 @@ Placement
 - The 6 um SRAM channels hold the bank input registers and the SRAM hold buffers. Rows stop 0.5 um
   short of every macro, so these channels and the band gap keep rows for them.
 - The merge, channel buffers, write pipeline and drain fill the 71.9 um between the two halves
-  (x = 94.352 to 166.224 um), above the channel between partitions 1 and 2. The drain output
+  (x = 94.352 to 166.224 um), above the channel between partitions 1 and 2. Global placement
+  aims at a density of 0.76 to keep them there. At 0.62 the placer spread about half of each
+  outer channel buffer's registers into the SRAM channels and strips at the die's ends, and the
+  read pointer's paths into the merge crossed the band twice. The drain output
   registers sit at the north edge of that region, under the ``drn_*`` pins.
 - The register block and the ``clk_ctl`` mux sit in a 12 um strip at the east end of the band,
   beside the register port and the clock entry. The read-data register of ``fbc_regs`` is the

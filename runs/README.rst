@@ -224,6 +224,40 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - cells 3,004.0 um2; hold buffers 8.42%; drop 3.01% VDD, 2.30% VSS
      - `clock_structure.rst`_
 
+   * - Run E's drop with 20 um bump pads (run E's final database)
+     - ``fbc_top``
+     - sign-off ``ir``
+     -
+     -
+     -
+     -
+     -
+     - 1.95% VDD, 1.66% VSS
+     - `placement_density.rst`_
+
+   * - Run F: read-data register mid-band, trunk widths, SRAM clocks from the outer splitters,
+       density 0.62 (commits 738c7aa to fcc978a)
+     - ``fbc_top``
+     - first ECO round (stopped)
+     - routed: clk_core -201.7, reply -55.4; global routes: -250.5, -52.1
+     -
+     - routed -6.1 (FF, scan_clk)
+     - 0
+     - 0 router violations
+     - tree stage: hold buffers 6.07%
+     - `placement_density.rst`_
+
+   * - Run H: run F at density 0.76 (commit 35bd64e)
+     - ``fbc_top``
+     - detailed routing (36 router violations left at bank 4's pin edge when this was written)
+     - global routes: clk_core +14.2, clk_ctl +69.3
+     - 0
+     - global routes -1.0 (FF)
+     - 0
+     - not finished
+     - tree stage: hold buffers 7.48%
+     - `placement_density.rst`_
+
    * - Top drop fed at the bumps (second pass's database)
      - ``fbc_top``
      - sign-off ``power,ir``
@@ -259,3 +293,4 @@ slack: setup at SS and hold at FF, the worst of both modes.
 .. _channel_cts_global_route.rst: channel_cts_global_route.rst
 .. _clock_structure.rst: clock_structure.rst
 .. _top_ir_bumps.rst: top_ir_bumps.rst
+.. _placement_density.rst: placement_density.rst

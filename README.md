@@ -22,8 +22,12 @@ checks (`SIGNOFF PASS fbc_channel`, 28 passed). The top's figures come from run 
 built from placement to the final database on the third pass's partition views (eight threads),
 judged by `signoff run signoff/fbc_top.toml --record` with the sign-off configuration of commit
 1f669bb plus the chain-end crossing entry and the feed points regenerated from its DEF (both in
-the commit that records it), and by the own checks on its final views. Run E was not made from a
-fresh clone; scan shift and four-state were last run on the second pass.
+the commit that records it), and by the own checks on its final views. Run E's static drop was
+judged again at commit ce3afef with the bump pads of the specification (20 um), and scan shift
+and four-state were run on its final netlists (`runs/placement_density.rst`). Run E was not made
+from a fresh clone. The flow on main (commit 35bd64e) carries four fixes and a new placement
+density that runs F and H took to global and detailed routing, but no final database of them
+has been signed off (Status below).
 
 | Target (specification) | Partition `fbc_channel` (third pass) | Top `fbc_top` (run E) | Run |
 |---|---|---|---|
@@ -38,17 +42,19 @@ fresh clone; scan shift and four-state were last run on the second pass.
 | clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat: 425.6 ps (met), 176.4 ps of skew from the drain output registers at 249.2 ps to `u_chbuf3`'s east strip (missed; second pass 673.2 ps and 179.4 ps); drain output registers 278.4 ps derated against 300 (met) | own clock-tree report (nominal, SS) |
 | Hold buffers under 8% of standard-cell area | 5.41% | 8.42%: cross-domain 4.83%, SRAM 2.98%, scan chain 0.55% (missed; second pass 7.29%) | own hold-buffer report |
 | SLVT at most 35% of cells | 2.45% | 6.64% | own SLVT report |
-| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed at the 28 bumps: 3.01% VDD, 2.30% VSS against 2% (missed; second pass's grid 3.97% and 3.61%) | sign-off `ir` |
+| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed under the 28 bumps' 20 um pads: 1.95% VDD, 1.66% VSS against 2% (met; one point a bump read 3.01% and 2.30%) | sign-off `ir` |
 | DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | LVS and routing pass (0 violations); DRC: 12 width markers (M6.W.3, M7.W.3) where the clock trunk rule's double-width wires jog at the band's edge (missed) | sign-off runs |
 | Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 32.5 ps; 253 ps (met) | sign-off `clocks`, `electrical` |
-| Scan shift through every chain | 4 of 4 chains | second pass: 20 of 20 chains (not run on run E) | own scan-shift simulation |
-| No control output unknown after reset (four-state) | | second pass: pass (not run on run E) | own four-state simulation |
+| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
+| No control output unknown after reset (four-state) | | pass, 38 controls | own four-state simulation |
 | Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | sign-off runs |
 
-Sign-off verdicts: `SIGNOFF PASS fbc_channel` (commit 31be7b8; 28 passed) and, for run E,
-`SIGNOFF FAIL fbc_top (not signed off): 25 passed; failed: levels; open: ir, drc, slack`. The
-levels check failed because the partition's own sign-off run was not in run E's build folder; in
-`make signoff` it runs first. Power on the workload at TT is 2.745 mW for a partition (third pass)
+Sign-off verdicts: `SIGNOFF PASS fbc_channel` (commit 31be7b8; 28 passed; repeated on the same
+database with the committed hand-off views at commit 946fc37: 29 passed, `rebuilt` among them)
+and, for run E, `SIGNOFF FAIL fbc_top (not signed off): 25 passed; failed: levels; open: ir, drc,
+slack`. The levels check failed because the partition's own sign-off run was not in run E's build
+folder; in `make signoff` it runs first. The `ir` item passes since on the same database with
+the pad feed (`signoff run --only ir`, commit ce3afef). Power on the workload at TT is 2.745 mW for a partition (third pass)
 and 68.6 mW for the top with its four partitions (run E).
 
 ## Status
@@ -71,8 +77,13 @@ Closed:
 - Hand-off SDCs for each level, mode and corner with the port budgets as plain figures, read back
   in a plain timer with the same port slacks (`make handoff`, `scripts/handoff_sdc.tcl`), and
   the hold-buffer report by class (`make hold-report`).
-- Four-state and scan shift pass at both levels (second pass); utilization and SLVT share pass
-  at both levels, and the top's clock-domain crossings pass (run E).
+- Four-state and scan shift pass at both levels (the top on run E's final netlists, after their
+  negative tests); utilization and SLVT share pass at both levels, and the top's clock-domain
+  crossings pass (run E).
+- The top's static drop is within its 2% share on run E's final database (1.95% VDD, 1.66% VSS)
+  with each bump fed under a pad of half the pitch (`runs/placement_density.rst`).
+- The partition's hand-off views are committed in `handoff/` (`make handoff-commit`), and its
+  sign-off holds them to the rebuilt ones.
 - The top's new `clk_core` structure (`runs/clock_structure.rst`, specification section Clock
   trees) is routed, extracted and signed off as far as routing, clock slew, port skew,
   electrical rules, hold in both modes at every corner, LVS, equivalence and the drain port's
@@ -80,16 +91,21 @@ Closed:
 
 Open:
 
-- The top is not signed off. Run E (`runs/clock_structure.rst`) leaves setup at SS, the static
-  drop and twelve DRC width markers open, and misses the own clock-tree skew, flat timing and
-  hold-buffer checks (`signoff/pending`).
-- The `cfg_rdata` reply (1,000 ps from a partition's register to `u_regs`): -174.65 ps in run E
-  (second pass -76.7 ps). `fbc_regs` sits by its ports at the east edge while the four reply pins
-  span the band (x = 47 to 251 um); partition 3's reply took 766 ps in the top at the routed stage,
-  through twenty repeaters. A placement fence in the middle of the band stopped the placer
-  (RSZ-2008, then GPL-0305) and is not in the flow.
-- clk_core setup at SS: -61.0 ps from `u_chbuf3`'s read pointer into `u_merge`; the flow's ECO
-  rounds reroute the whole top and moved it from -43.0 ps at the routed stage.
+- The top is not signed off. Run E (`runs/clock_structure.rst`) leaves setup at SS and twelve
+  DRC width markers open, and misses the own clock-tree skew, flat timing and hold-buffer checks
+  (`signoff/pending`).
+- The flow now holds `fbc_regs`' read-data register mid-band during global placement, routes the
+  trunk rule at each layer's own width, hangs late SRAM clocks on the outer splitter nets, bounds
+  the top's part of `rst_core_n` in its own constraints, and places at a density of 0.76
+  (`runs/placement_density.rst`). Run F (density 0.62) mended the `cfg_rdata` reply on global
+  routes (-52.1 ps against run E's -150.9 ps) but read clk_core -250.5 ps there, from
+  `u_chbuf0`'s read pointer into `u_merge`, because the outer channel buffers' registers spread
+  to the die's ends; it was stopped in its first ECO round. Run H (density 0.76) met setup on
+  global routes (clk_core +14.2 ps, clk_ctl +69.3 ps, FF hold -1.0 ps); its detailed route held
+  at 36 violations at bank 4's pin edge when this was written, and it has no final database.
+- The `cfg_rdata` reply (1,000 ps from a partition's register to `u_regs`): -174.65 ps in run E's
+  sign-off; its fix has not yet reached a signed-off database.
+- clk_core setup at SS: -61.0 ps from `u_chbuf3`'s read pointer into `u_merge` in run E.
 - clk_core across the hierarchy: 176.4 ps of skew against 100 (second pass 179.4 ps); insertion
   425.6 ps against 600 is met. The early end is the drain output registers (249.2 ps), which the
   drain port's budget holds early, and the late end `u_chbuf3`'s registers in the east strip
@@ -97,18 +113,16 @@ Open:
 - Hold buffers at the top: 8.42% against 8%; the SRAM clock pins came out 16 ps after their
   registers' mean where the specification wants them about 20 ps ahead, so SRAM input hold took
   2.98% (second pass 1.58%).
-- The top's static drop fed at the 28 bumps: 3.01% (VDD) and 2.30% (VSS) against 2% on the
-  strengthened M8 and M9 straps (second pass's grid 3.97% and 3.61%, `runs/top_ir_bumps.rst`).
-  The locked macro power is added on top of the SRAMs' own Liberty power, so the band counts
+- The locked macro power is added on top of the SRAMs' own Liberty power, so the band counts
   62 mW where the requirements assume 27 mW (`signoff/pending`, locked_macro_power).
-- DRC: 8 M6.W.3 and 4 M7.W.3 markers where the clock trunk rule's double-width wires jog across
-  the band's edge (a width in the non-preferred direction may not be an even multiple of the
-  minimum).
+- DRC: 8 M6.W.3 and 4 M7.W.3 markers in run E where the clock trunk rule's double-width wires jog
+  across the band's edge. The flow now routes the rule at each layer's own width (run F's routed
+  database), which no sign-off DRC has yet judged.
 - Flat timing: hold now passes everywhere; setup at SS misses clk_core (-61.0 ps, as the top) and
   the `rst_core_n` path delay into `u_channel0`'s reset synchroniser (-55.3 ps), which the top's
   sign-off does not see.
-- No fresh-clone `make signoff` of the current scripts, no release run, and scan shift and
-  four-state not yet run on run E.
+- No fresh-clone `make signoff` of the current scripts, no release run, and no committed hand-off
+  views of the top yet.
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
   and the locked cell limits are twice the requirements' estimates (`signoff/pending`).
 
@@ -129,11 +143,11 @@ Known weaknesses:
 - The estimate on global routes does not see the trunk rule's width, so it reads the clock
   trunk about twice as resistive as drawn: run E's partition pins read 224 to 246 ps there and
   165 ps extracted.
-- The trunk rule's double width on M5 breaks M5's rectangles-only rule, so its M5 wires take the
-  layer's own width ahead of detailed routing (`flow/fbc_top_route_rules.tcl`); the tree stage
-  and global routing still count them at double width.
-- Detailed routing at the top spent most of its time at bank 4's pin edge in the second pass;
-  the cause is not yet understood.
+- The trunk rule's double width breaks M5's rectangles-only rule and M6's and M7's width rule, so
+  its wires take each layer's own width ahead of detailed routing (`flow/fbc_top_route_rules.tcl`);
+  the tree stage and global routing still count them at double width.
+- Detailed routing at the top spent most of its time at bank 4's pin edge in the second pass,
+  and run H's route held there at 36 violations; the cause is not yet understood.
 - Arming assumes the tester sends no pattern start between the CONTROL write and its
   acknowledge; the hardware cannot detect a channel that starts one pattern apart.
 - `drn_ready` is timed from the mean clock arrival, like every input, and not against the die pin
@@ -172,6 +186,7 @@ the sign-off command that judges every level (`signoff help`). Only `SIGNOFF PAS
 | `make channel`, `make top` | the physical flow through detailed placement, into `build/` |
 | `make final` | both levels to GDS through the routed ECO stage, the partition with its hand-off views first, then the top with them (hours) |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, netlists, SPEF, the SDC of each mode and corner with plain port delays (read back in a plain timer first), the hold-buffer report, and the partition's LEF and Liberty (SS, TT, FF) |
+| `make handoff-commit` | copies each level's text views and checksums from `build/handoff/` to `handoff/`, which sign-off's `rebuilt` check compares with the built ones |
 | `make clock-breakdown` | the top's clk_core network stage by stage from a stage's database (`BREAKDOWN_STAGE`, routed by default) |
 | `make -j3 signoff` | `signoff` on the partition, then on the top with its bump feed points regenerated from the routed DEF (`make power-sources`), and the own checks (scan shift, four-state, flat timing, clock tree, utilization, SLVT share, hold buffers), each after its negative test; the partition's run goes on while the top is built |
 
@@ -193,3 +208,4 @@ A stage reruns only when the content of its inputs changes.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations per level |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table and records, with layout pictures |
+| `handoff/` | the committed hand-off text views of each level (generated, see `handoff/README.rst`) |
