@@ -249,12 +249,12 @@ slack: setup at SS and hold at FF, the worst of both modes.
 
    * - Run H: run F at density 0.76 (commit 35bd64e)
      - ``fbc_top``
-     - detailed routing (36 router violations left at bank 4's pin edge when this was written)
-     - global routes: clk_core +14.2, clk_ctl +69.3
+     - routed and extracted (first ECO round running)
+     - routed: clk_core -12.7, reply +40.0; global routes: +14.2, +69.3
+     - -16.4
+     - routed -8.2 (FF)
      - 0
-     - global routes -1.0 (FF)
-     - 0
-     - not finished
+     - 0 router violations
      - tree stage: hold buffers 7.48%
      - `placement_density.rst`_
 

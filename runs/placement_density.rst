@@ -157,13 +157,40 @@ On global routes every setup path of run H is met: the worst is bank 7's read da
 (+21.0 ps). The SRAM leads of its tree came out at -46.3 to +17.9 ps, with every macro on an
 outer splitter net, and its tree stage took more hold buffers than run F's (7.48%).
 
-Its first detailed route (eight threads) came down to 36 violations by its third pass and held
-there through the first guides-tiles passes, nearly all of them on M4 and M6 at bank 4's pin
-edge (x = 171.6 to 172.7 um, y = 131.8 to 134.6 um), shorts and spacing between the bank's
-``bank_rdata`` nets, with a few on ``u_chbuf3``'s nets beside the channel between partitions 2
-and 3. That is the edge where the second pass's router spent most of its time, and the denser
-placement puts more of the merge's cells in front of it. The route was still running when this
-record was written, so run H has no routed, extracted or signed-off figure.
+Its first detailed route (eight threads, 70 minutes) held at 36 violations for three
+guides-tiles passes, nearly all of them on M4 and M6 at bank 4's pin edge (x = 171.6 to 172.7 um,
+y = 131.8 to 134.6 um), shorts and spacing between the bank's ``bank_rdata`` nets. That is the
+edge where the second pass's router spent most of its time, and the denser placement puts more
+of the merge's cells in front of it. The router's stubborn-tiles pass then cleared them: 0
+violations.
+
+.. list-table:: Routed and extracted, flow's reports (ps)
+   :header-rows: 1
+
+   * - Check
+     - Run E
+     - Run F
+     - Run H
+   * - setup ``clk_core``, SS
+     - -43.0
+     - -201.7
+     - -12.7, 2 endpoints (bank 7 into ``u_drain/drn_data[34]`` and ``[15]``)
+   * - setup ``clk_ctl`` (the reply), SS
+     - -177.6
+     - -55.4
+     - +40.0
+   * - hold, FF
+     - -1.3
+     - -6.1
+     - -8.2, 28 endpoints (``u_channel0``'s ``lw_word`` into ``u_chbuf0``'s entries); -2.4 in
+       ``scan_clk``
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The first ECO round of run H was running when this record was written, so run H has no final
+database and no sign-off figure yet.
 
 .. figure:: img/fbc_top_placed_run_f.png
 
@@ -198,8 +225,8 @@ failures``. The negative tests rejected every damaged netlist.
 Not done
 --------
 
-- No final database of run F or run H, so none of the four flow changes has been through the
-  top's sign-off: the reply, the DRC markers, the reset path in flat timing and the hold-buffer
+- No final database of run F or run H, so none of the flow changes has been through the top's
+  sign-off: the reply, the DRC markers, the reset path in flat timing and the hold-buffer
   share stay open with run E's figures (``signoff/pending``).
 - The SRAM rule brought no macro to its 20 ps lead. The outer splitter nets are the earliest
   nets the rule may take, and on them the leads are -46.3 to +17.9 ps in run H.

@@ -101,8 +101,9 @@ Open:
   routes (-52.1 ps against run E's -150.9 ps) but read clk_core -250.5 ps there, from
   `u_chbuf0`'s read pointer into `u_merge`, because the outer channel buffers' registers spread
   to the die's ends; it was stopped in its first ECO round. Run H (density 0.76) met setup on
-  global routes (clk_core +14.2 ps, clk_ctl +69.3 ps, FF hold -1.0 ps); its detailed route held
-  at 36 violations at bank 4's pin edge when this was written, and it has no final database.
+  global routes (clk_core +14.2 ps, clk_ctl +69.3 ps) and routed with 0 violations; extracted,
+  it reads clk_core -12.7 ps (bank 7 into `u_drain`), the reply +40.0 ps and FF hold -8.2 ps ahead
+  of its ECO rounds (run E there: -43.0, -177.6 and -1.3 ps). It has no final database yet.
 - The `cfg_rdata` reply (1,000 ps from a partition's register to `u_regs`): -174.65 ps in run E's
   sign-off; its fix has not yet reached a signed-off database.
 - clk_core setup at SS: -61.0 ps from `u_chbuf3`'s read pointer into `u_merge` in run E.
@@ -146,8 +147,9 @@ Known weaknesses:
 - The trunk rule's double width breaks M5's rectangles-only rule and M6's and M7's width rule, so
   its wires take each layer's own width ahead of detailed routing (`flow/fbc_top_route_rules.tcl`);
   the tree stage and global routing still count them at double width.
-- Detailed routing at the top spent most of its time at bank 4's pin edge in the second pass,
-  and run H's route held there at 36 violations; the cause is not yet understood.
+- Detailed routing at the top spends most of its time at bank 4's pin edge: in the second pass,
+  and in run H, whose route held there at 36 violations until the router's stubborn-tiles pass.
+  The cause is not yet understood.
 - Arming assumes the tester sends no pattern start between the CONTROL write and its
   acknowledge; the hardware cannot detect a channel that starts one pattern apart.
 - `drn_ready` is timed from the mean clock arrival, like every input, and not against the die pin
