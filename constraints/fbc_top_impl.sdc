@@ -52,6 +52,13 @@ source $constraints/fbc_top_ports.sdc
 
 # SCAN PORTS
 source $constraints/fbc_top_scan_ports.sdc
+# In the shift mode, scan_clk also starts at the partitions' clk_vec and
+# clk_core pins, and the mean arrival that the shift budgets count from came
+# 35 to 36 ps earlier than here (run H, SS and FF), so the flow read the
+# shift hold of reg_addr[2] into u_regs and of rst_core_n into u_channel3
+# that much better than sign-off. The flow counts the inputs' shift minimum
+# from 40 ps before its mean; sign-off keeps the budget as it is.
+set_input_delay {*}$scan_arrival -min -40 -add_delay $scan_inputs
 
 # CROSSINGS
 source $constraints/fbc_top_crossings.sdc

@@ -1091,14 +1091,24 @@ The flow's repairs work to tighter rules than sign-off, so that the layout arriv
   with HB1xp67. The plan allowed delay cells on SRAM input nets only. With BUFx2 alone the top's
   hold fixes took 15.5% of its cell area against 8%.
 - Detailed routing moves timing by a few ps to tens of ps from the global routes, so each level
-  ends with a routed ECO stage of two rounds. A round reads the parasitics extracted from the
-  routed database and repairs what is left: hold to a 5 ps margin with HB1xp67, slew and
-  capacitance as above, setup to a 10 ps margin at the top, and every clock pin whose slew at the
-  slow corner is over 70 ps gets a ``BUFx4`` of its own. The cells that the repairs leave alone
-  are locked while the new ones are legalized, the nets whose pins changed or moved get new global
-  routes, and every signal net is then routed again in detail on its global route: where the
-  other nets kept their wires, the detailed router stopped on pins whose access points those
-  wires blocked (DRT-1231). A round with nothing to repair passes its database on unchanged.
+  ends with a routed ECO stage: two rounds at the partition, four at the top. A round reads the
+  parasitics extracted from the routed database and repairs what is left: hold to a 5 ps margin
+  with HB1xp67, slew and capacitance as above, setup to a 10 ps margin at the top, and every clock
+  pin whose slew at the slow corner is over 70 ps gets a ``BUFx4`` of its own. The cells that the
+  repairs leave alone are locked while the new ones are legalized, and the nets whose pins
+  changed or moved get new global routes. The partition's rounds then route every signal net
+  again in detail on its global route: where the other nets kept their wires, the detailed router
+  stopped on pins whose access points those wires blocked (DRT-1231). At the top that whole new
+  route moved the slack of paths that no repair touched by up to 17 ps, with hundreds of hold
+  endpoints within 10 ps, so only its first round routes every net again, and the later rounds
+  lay only the changed nets again, falling back to every net should the router stop. A round with
+  nothing to repair passes its database on unchanged.
+- In the ``shift`` mode, ``scan_clk`` also starts at the partitions' ``clk_vec`` and ``clk_core``
+  pins, and the mean arrival that the shift budgets of the inputs count from comes 35 to 36 ps
+  earlier than in the flow's constraints, where the functional clocks are free (run H, SS and FF).
+  The flow read the shift hold of ``reg_addr[2]`` into ``u_regs`` and of ``rst_core_n`` into
+  ``u_channel3`` that much better than sign-off, so it counts the inputs' shift minimum from
+  40 ps before its mean. Sign-off keeps the budget as it is.
 
 Modes and test
 ==============

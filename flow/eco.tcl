@@ -6,13 +6,16 @@ source $::env(FLOW_DIR)/common.tcl
 # (where ECO_SETUP is set) setup are repaired, and clock pins whose slew is
 # over ECO_CLOCK_SLEW_PS get a buffer of their own. Cells that the repairs
 # leave as they were are locked while the new ones are legalized, the nets
-# whose pins changed or moved get new global routes, and every signal net
-# is routed again in detail. A round with nothing to repair writes the
-# database unchanged. The stage runs two rounds, the second on the first's
-# wires.
+# whose pins changed or moved get new global routes, and either every
+# signal net or only those nets are routed again in detail (ECO_REROUTE).
+# A round with nothing to repair writes the database unchanged. The stage
+# runs two to four rounds (ECO_ROUNDS), each on the last one's wires.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set tag $::env(ECO_TAG)
+if {$::env(ECO_REROUTE) ni {all changed}} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not all or changed"
+}
 
 read_db $design_dir/$eco_in.odb
 set ::clock_tree_built 1
@@ -213,19 +216,48 @@ set added [expr {[llength [$block getInsts]] - [dict size $cells]}]
 puts "$tag: $added cells added, $clock_buffers clock pin buffers, $rerouted nets with new global routes"
 tee -quiet -file $reports/${tag}_incremental.txt { global_route -end_incremental -verbose }
 
-# Every signal net is then routed again in detail on its global route. Where
-# the other nets kept their wires, the detailed router stopped with DRT-1231
-# (a pin without access point) twice, 15 and 25 minutes in, on flops beside
-# the new cells in the FIFO storage, whose access points the kept wires
-# blocked; with every wire removed, pin access is that of a first route.
-foreach net [signal_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Which wires are laid again in detail (ECO_REROUTE). With "all", every
+# signal net is routed again on its global route: where the other nets kept
+# their wires, the detailed router stopped with DRT-1231 (a pin without
+# access point) twice, 15 and 25 minutes in, on flops beside the new cells
+# in the FIFO storage, whose access points the kept wires blocked; with
+# every wire removed, pin access is that of a first route. But a whole new
+# detailed route moves the slack of paths that no repair touched by up to
+# 17 ps, and a round then leaves as many misses as it mends. With
+# "changed", only the nets whose pins changed or moved lose their wires;
+# should the router stop, every signal net is routed again.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 
-detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
+if {$reroute_all} {
+  destroy_wires [signal_nets]
+} else {
+  set changed_nets {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      lappend changed_nets $net
+    }
+  }
+  destroy_wires $changed_nets
+  puts "$tag: wires removed from [llength $changed_nets] nets"
+}
+
+if {[catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]} {
+  if {$reroute_all} {
+    error $message
+  }
+  puts "$tag: the detailed router stopped ($message); every signal net is routed again"
+  destroy_wires [signal_nets]
+  detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
+}
 filler_placement [concat {*}[lmap vt $::env(VT_TAGS) {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 check_supply_pins

@@ -170,8 +170,17 @@ ROUTE_PREPARE_TCL      := $(FLOW_DIR)/fbc_top_route_rules.tcl
 # ROUTED ECO
 # The partitions' replies to u_regs cross the die, and detailed routing left
 # them about 50 ps slower than global routing did, so the top's ECO repairs
-# setup as well.
-ECO_SETUP := 1
+# setup as well. A round that lays every wire again moves the slack of
+# paths that it did not repair: in run H the second such round met +12.5 ps
+# of setup and +5.0 ps of hold by its own measure and read -5.0 and -2.9 ps
+# at other endpoints once routed, with 527 hold endpoints within 10 ps at
+# FF. So after the first round only the changed nets are laid again (a third
+# round on run H's wires removed 165 nets' wires, routed clean in 29
+# minutes and met hold), and up to four rounds run, since a round that
+# buffers reads its new nets without wire until they are routed.
+ECO_SETUP         := 1
+ECO_ROUNDS        := 4
+ECO_REROUTE_LATER := changed
 
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight
