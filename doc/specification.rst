@@ -1101,8 +1101,10 @@ The flow's repairs work to tighter rules than sign-off, so that the layout arriv
   stopped on pins whose access points those wires blocked (DRT-1231). At the top that whole new
   route moved the slack of paths that no repair touched by up to 17 ps, with hundreds of hold
   endpoints within 10 ps, so only its first round routes every net again, and the later rounds
-  lay only the changed nets again, falling back to every net should the router stop. A round with
-  nothing to repair passes its database on unchanged.
+  lay only the changed nets again, falling back to every net should the router stop. A new net
+  counts no wire until it is routed, so those later rounds repair setup by cell size and
+  threshold voltage alone and buffer for slew only where a pin is over the library's limits. A
+  round with nothing to repair passes its database on unchanged.
 - In the ``shift`` mode, ``scan_clk`` also starts at the partitions' ``clk_vec`` and ``clk_core``
   pins, and the mean arrival that the shift budgets of the inputs count from comes 35 to 36 ps
   earlier than in the flow's constraints, where the functional clocks are free (run H, SS and FF).

@@ -139,6 +139,7 @@ puts [format "%s before: setup %.1f ps, hold %.1f ps, %d pins over the library's
 # margins: another round would route the whole level again for slack that
 # is already met.
 set setup_repair [expr {$::env(ECO_SETUP) && $setup_ps < 0}]
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 set hold_repair [expr {$hold_ps < 0}]
 if {!$setup_repair && !$hold_repair && $electrical == 0 && [dict size $slow_clocks] == 0} {
   puts "$tag: nothing to repair"
@@ -179,9 +180,21 @@ dict for {name pins} $slow_clocks {
   incr clock_buffers
 }
 
-repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
-if {$setup_repair} {
+# A new net counts no wire until it is routed (EST-0027: the extracted
+# parasitics leave no estimate, and the two cannot be mixed, EST-0104). In
+# run H the third and fourth rounds buffered 62 and 54 nets for the flow's
+# 150 ps slew and met setup by their own measure, and u_chbuf3's read
+# select into u_merge then read 28 and 32 ps slower once routed. So a round
+# that lays only the changed nets again buffers for slew only where a pin
+# is over the library's limits, and repairs setup by cell size and
+# threshold voltage alone, which keep every net and its wires.
+if {$reroute_all || $electrical > 0} {
+  repair_design -slew_margin $::env(SLEW_MARGIN_PERCENT) -cap_margin $::env(CAP_MARGIN_PERCENT)
+}
+if {$setup_repair && $reroute_all} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+} elseif {$setup_repair} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering -skip_gate_cloning
 }
 repair_hold_with $::env(HOLD_DELAY_CELLS) $::env(ECO_HOLD_MARGIN_PS)
 
@@ -235,7 +248,6 @@ proc destroy_wires {nets} {
   }
 }
 
-set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 if {$reroute_all} {
   destroy_wires [signal_nets]
 } else {

@@ -176,8 +176,9 @@ ROUTE_PREPARE_TCL      := $(FLOW_DIR)/fbc_top_route_rules.tcl
 # at other endpoints once routed, with 527 hold endpoints within 10 ps at
 # FF. So after the first round only the changed nets are laid again (a third
 # round on run H's wires removed 165 nets' wires, routed clean in 29
-# minutes and met hold), and up to four rounds run, since a round that
-# buffers reads its new nets without wire until they are routed.
+# minutes and met hold), and those rounds repair setup without new nets
+# (flow/eco.tcl). Four rounds run; one with nothing to repair costs a
+# few minutes.
 ECO_SETUP         := 1
 ECO_ROUNDS        := 4
 ECO_REROUTE_LATER := changed
