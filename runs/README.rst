@@ -258,6 +258,28 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - tree stage: hold buffers 7.48%
      - `placement_density.rst`_
 
+   * - Run H, ECO rounds 1 and 2 laying every wire again (commit a8c2355)
+     - ``fbc_top``
+     - sign-off (``SIGNOFF FAIL``: slack open)
+     - setup -5.0 (SS func)
+     - -5.0
+     - -2.9 (FF func); shift -16.6 (FF)
+     - 0
+     - 0 markers judged
+     - hold buffers 8.94%
+     - `top_eco_rounds.rst`_
+
+   * - Run H, ECO rounds 3 to 5 laying only the changed nets again (commits 4fc1d0d, 68451b9)
+     - ``fbc_top``
+     - sign-off: ``SIGNOFF PASS fbc_top``, 30 passed
+     - +6.4 (SS func)
+     - 0
+     - +5.0 (FF, both modes)
+     - 0
+     - 0 markers judged
+     - 2,881.9 um2 cells; hold buffers 9.05%; 1.96% VDD, 1.72% VSS
+     - `top_eco_rounds.rst`_
+
    * - Top drop fed at the bumps (second pass's database)
      - ``fbc_top``
      - sign-off ``power,ir``
@@ -294,3 +316,4 @@ slack: setup at SS and hold at FF, the worst of both modes.
 .. _clock_structure.rst: clock_structure.rst
 .. _top_ir_bumps.rst: top_ir_bumps.rst
 .. _placement_density.rst: placement_density.rst
+.. _top_eco_rounds.rst: top_eco_rounds.rst

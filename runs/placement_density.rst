@@ -232,3 +232,6 @@ Not done
   nets the rule may take, and on them the leads are -46.3 to +17.9 ps in run H.
 - The global routing stage's congestion iterations (42 in run E's first route; 87 over the three
   routes of run F's stage and 65 over run H's) are still not explained.
+
+Run H was taken on through its ECO rounds to the final database and sign-off (``SIGNOFF PASS
+fbc_top``) in the run record of the top's ECO rounds (``runs/top_eco_rounds.rst``).

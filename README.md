@@ -9,53 +9,50 @@ keeps a ping-pong pattern directory in two 256x32 SRAMs and drains the log on a 
 valid/ready port. It is built in ASAP7 with clk_core at 1.25 GHz, clk_vec0-3 at 1.0 GHz and
 clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
-![Top level, run E final database](runs/img/fbc_top_final_run_e.png)
+![Top level, run H final database](runs/img/fbc_top_final_run_h.png)
 
 ## Targets and results
 
 The partition's figures come from the third pass (`runs/third_pass.rst`): the second pass's routed
 partition through the routed ECO stage, then the final database, GDS, hand-off views and
 `signoff`, with the scripts of commit 60b6fd2 (sign-off and own checks at commit 3cb9c1c); its
-sign-off was repeated at commit 31be7b8 on the same database with the bench's new partition
-checks (`SIGNOFF PASS fbc_channel`, 28 passed). The top's figures come from run E
-(`runs/clock_structure.rst`): the new `clk_core` structure with the scripts of commit c35aa2e,
-built from placement to the final database on the third pass's partition views (eight threads),
-judged by `signoff run signoff/fbc_top.toml --record` with the sign-off configuration of commit
-1f669bb plus the chain-end crossing entry and the feed points regenerated from its DEF (both in
-the commit that records it), and by the own checks on its final views. Run E's static drop was
-judged again at commit ce3afef with the bump pads of the specification (20 um), and scan shift
-and four-state were run on its final netlists (`runs/placement_density.rst`). Run E was not made
-from a fresh clone. The flow on main (commit 35bd64e) carries four fixes and a new placement
-density that runs F and H took to global and detailed routing, but no final database of them
-has been signed off (Status below).
+sign-off was repeated at commit 946fc37 on the same database with the committed hand-off views
+(`SIGNOFF PASS fbc_channel`, 29 passed, `rebuilt` among them). The top's figures come from run H
+(`runs/top_eco_rounds.rst`): placed, given its clock tree and routed with the flow of commit
+35bd64e on the third pass's partition views, taken through the two ECO rounds of that flow and
+three more rounds made on its wires with the flow of commits 4fc1d0d and 68451b9, then the final
+database, hand-off views and `signoff run signoff/fbc_top.toml --record` (the sign-off
+configuration of commit a8c2355 with the top's `[[rebuilt]]` entries and the feed points of its
+DEF, and the pending rows of this commit), and the own checks on its final views. Run H was not
+made from a fresh clone, and no one commit's flow builds it; a fresh-clone `make signoff` of
+commit 68451b9 was started and has not finished (Status below).
 
-| Target (specification) | Partition `fbc_channel` (third pass) | Top `fbc_top` (run E) | Run |
+| Target (specification) | Partition `fbc_channel` (third pass) | Top `fbc_top` (run H) | Run |
 |---|---|---|---|
 | Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
 | Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
 | About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,813 synthesized, besides SRAMs and partitions | sign-off `size` |
-| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54% of the top's own area at the start, 60.0% routed | floorplan reports, own utilization check |
+| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54% of the top's own area at the start, 59.2% routed | floorplan reports, own utilization check |
 | Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | floorplan report |
-| Setup and hold, both modes, SS, TT and FF | setup +67.4 ps (SS), +169.5 ps (TT), +198.3 ps (FF); hold +18.2 ps (SS), +10.4 ps (TT), +4.2 ps (FF) | setup -174.65 ps (SS func: the cfg_rdata reply; clk_core -61.0 ps) (missed), +81.0 ps (TT), met at FF and in shift; hold met in both modes at every corner (worst +4.5 ps, FF) | sign-off `slack` |
-| Flat timing across the hierarchy | | hold met everywhere (worst +4.2 ps); setup at SS func misses clk_core -61.0 ps and the rst_core_n path delay into `u_channel0`, -55.3 ps (missed) | own flat timing |
+| Setup and hold, both modes, SS, TT and FF | setup +67.4 ps (SS), +169.5 ps (TT), +198.3 ps (FF); hold +18.2 ps (SS), +10.4 ps (TT), +4.2 ps (FF) | setup +6.4 ps (SS), +131.3 ps (TT), +194.1 ps (FF) in `func`, +1,781.7 ps and more in `shift`; hold +23.2 ps (SS), +11.9 ps (TT), +5.0 ps (FF) in both modes (met) | sign-off `slack` |
+| Flat timing across the hierarchy | | setup met in both modes at every corner; hold at FF misses by up to 2.9 ps on 54 endpoints where partition pins meet top logic (`fv*_fail` into the capture registers, `lw_word` into `u_chbuf3`, two scan inputs), which the partition's timing view reads about 8 ps better (missed) | own flat timing |
 | clk_vec insertion at most 350 ps, skew at most 80 ps | 216.2 to 266.3 ps, 50.1 ps | flat: 267.8 ps, 49.0 ps | own clock-tree report (nominal, SS) |
-| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat: 425.6 ps (met), 176.4 ps of skew from the drain output registers at 249.2 ps to `u_chbuf3`'s east strip (missed; second pass 673.2 ps and 179.4 ps); drain output registers 278.4 ps derated against 300 (met) | own clock-tree report (nominal, SS) |
-| Hold buffers under 8% of standard-cell area | 5.41% | 8.42%: cross-domain 4.83%, SRAM 2.98%, scan chain 0.55% (missed; second pass 7.29%) | own hold-buffer report |
-| SLVT at most 35% of cells | 2.45% | 6.64% | own SLVT report |
-| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed under the 28 bumps' 20 um pads: 1.95% VDD, 1.66% VSS against 2% (met; one point a bump read 3.01% and 2.30%) | sign-off `ir` |
-| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | LVS and routing pass (0 violations); DRC: 12 width markers (M6.W.3, M7.W.3) where the clock trunk rule's double-width wires jog at the band's edge (missed) | sign-off runs |
-| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 32.5 ps; 253 ps (met) | sign-off `clocks`, `electrical` |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat: 437.8 ps (met), 181.2 ps of skew from the drain output registers at 256.6 ps to the outer channel buffers' registers (missed; run E 425.6 ps and 176.4 ps, second pass 673.2 ps and 179.4 ps); drain output registers 287.9 ps derated against 300 (met) | own clock-tree report (nominal, SS) |
+| Hold buffers under 8% of standard-cell area | 5.41% | 9.05%: cross-domain 4.52%, SRAM 3.71%, scan chain 0.57%, other 0.26% (missed; run E 8.42%, second pass 7.29%) | own hold-buffer report |
+| SLVT at most 35% of cells | 2.45% | 4.49% | own SLVT report |
+| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed under the 28 bumps' 20 um pads: 1.96% VDD, 1.72% VSS against 2% (met) | sign-off `ir` |
+| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | DRC (101 sampled windows of 504), LVS and routing pass, 0 router violations | sign-off runs |
+| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 48.7 ps; 266.8 ps (met) | sign-off `clocks`, `electrical` |
 | Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
 | No control output unknown after reset (four-state) | | pass, 38 controls | own four-state simulation |
 | Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | sign-off runs |
 
 Sign-off verdicts: `SIGNOFF PASS fbc_channel` (commit 31be7b8; 28 passed; repeated on the same
 database with the committed hand-off views at commit 946fc37: 29 passed, `rebuilt` among them)
-and, for run E, `SIGNOFF FAIL fbc_top (not signed off): 25 passed; failed: levels; open: ir, drc,
-slack`. The levels check failed because the partition's own sign-off run was not in run E's build
-folder; in `make signoff` it runs first. The `ir` item passes since on the same database with
-the pad feed (`signoff run --only ir`, commit ce3afef). Power on the workload at TT is 2.745 mW for a partition (third pass)
-and 68.6 mW for the top with its four partitions (run E).
+and, for run H after its fifth ECO round, `SIGNOFF PASS fbc_top: 30 passed; not applicable:
+frozen, antenna, faults, record` (recorded in `runs/signoff.csv`), with the partition's run in
+the same build folder. Power on the workload at TT is 2.745 mW for a partition (third pass) and
+79.6 mW for the top with its four partitions (run H; run E 68.6 mW).
 
 ## Status
 
@@ -77,70 +74,54 @@ Closed:
 - Hand-off SDCs for each level, mode and corner with the port budgets as plain figures, read back
   in a plain timer with the same port slacks (`make handoff`, `scripts/handoff_sdc.tcl`), and
   the hold-buffer report by class (`make hold-report`).
-- Four-state and scan shift pass at both levels (the top on run E's final netlists, after their
+- The top is signed off on run H's final database: `SIGNOFF PASS fbc_top`, 30 passed, with setup
+  and hold met in both modes at SS, TT and FF, DRC clean where run E had twelve width markers,
+  and the drop within its 2% share (`runs/top_eco_rounds.rst`).
+- Four-state and scan shift pass at both levels (the top on run H's final netlists, after their
   negative tests); utilization and SLVT share pass at both levels, and the top's clock-domain
-  crossings pass (run E).
-- The top's static drop is within its 2% share on run E's final database (1.95% VDD, 1.66% VSS)
-  with each bump fed under a pad of half the pitch (`runs/placement_density.rst`).
+  crossings pass (run H).
 - The partition's hand-off views are committed in `handoff/` (`make handoff-commit`), and its
   sign-off holds them to the rebuilt ones.
-- The top's new `clk_core` structure (`runs/clock_structure.rst`, specification section Clock
-  trees) is routed, extracted and signed off as far as routing, clock slew, port skew,
-  electrical rules, hold in both modes at every corner, LVS, equivalence and the drain port's
-  300 ps budget go (run E).
+- On run H's wires the top's ECO rounds converged once the rounds after the first laid only the
+  changed nets again and repaired setup without new nets, and the flow counted the shift
+  budgets' input hold from the shift mode's earlier mean (commits 4fc1d0d and 68451b9,
+  specification section Timing repair); a run of that flow from routing is still to show it.
 
 Open:
 
-- The top is not signed off. Run E (`runs/clock_structure.rst`) leaves setup at SS and twelve
-  DRC width markers open, and misses the own clock-tree skew, flat timing and hold-buffer checks
-  (`signoff/pending`).
-- The flow now holds `fbc_regs`' read-data register mid-band during global placement, routes the
-  trunk rule at each layer's own width, hangs late SRAM clocks on the outer splitter nets, bounds
-  the top's part of `rst_core_n` in its own constraints, and places at a density of 0.76
-  (`runs/placement_density.rst`). Run F (density 0.62) mended the `cfg_rdata` reply on global
-  routes (-52.1 ps against run E's -150.9 ps) but read clk_core -250.5 ps there, from
-  `u_chbuf0`'s read pointer into `u_merge`, because the outer channel buffers' registers spread
-  to the die's ends; it was stopped in its first ECO round. Run H (density 0.76) met setup on
-  global routes (clk_core +14.2 ps, clk_ctl +69.3 ps) and routed with 0 violations; extracted,
-  it reads clk_core -12.7 ps (bank 7 into `u_drain`), the reply +40.0 ps and FF hold -8.2 ps ahead
-  of its ECO rounds (run E there: -43.0, -177.6 and -1.3 ps). It has no final database yet.
-- The `cfg_rdata` reply (1,000 ps from a partition's register to `u_regs`): -174.65 ps in run E's
-  sign-off; its fix has not yet reached a signed-off database.
-- clk_core setup at SS: -61.0 ps from `u_chbuf3`'s read pointer into `u_merge` in run E.
-- clk_core across the hierarchy: 176.4 ps of skew against 100 (second pass 179.4 ps); insertion
-  425.6 ps against 600 is met. The early end is the drain output registers (249.2 ps), which the
-  drain port's budget holds early, and the late end `u_chbuf3`'s registers in the east strip
-  (425.6 ps); the partitions' registers sit at 309.3 to 354.0 ps.
-- Hold buffers at the top: 8.42% against 8%; the SRAM clock pins came out 16 ps after their
-  registers' mean where the specification wants them about 20 ps ahead, so SRAM input hold took
-  2.98% (second pass 1.58%).
+- No fresh-clone `make signoff` of the current flow has finished: run H was routed with the flow
+  of commit 35bd64e and finished with the ECO rounds of commits 4fc1d0d and 68451b9 on its own
+  wires, so no one commit's flow builds it. A fresh-clone run of commit 68451b9 (eight threads)
+  was started; the partition alone takes about two hours and the top about four to five. No
+  release run and no committed hand-off views of the top yet; those come from that run.
+- clk_core across the hierarchy: 181.2 ps of skew against 100 in run H (run E 176.4 ps, second
+  pass 179.4 ps); insertion 437.8 ps against 600 is met. The early end is the drain output
+  registers (256.6 ps), which the drain port's budget holds early, the late end the outer channel
+  buffers' registers. Four structures have been tried (`runs/clock_structure.rst`).
+- Hold buffers at the top: 9.05% against 8% in run H (cross-domain 4.52%, SRAM 3.71%); the
+  shift budgets' offset added 61 delay cells in its third round.
+- Flat timing: setup passes everywhere; hold at FF misses by up to 2.9 ps on 54 endpoints where
+  the partition's pins meet top logic, which the partition's timing view reads about 8 ps better
+  than its netlist.
 - The locked macro power is added on top of the SRAMs' own Liberty power, so the band counts
   62 mW where the requirements assume 27 mW (`signoff/pending`, locked_macro_power).
-- DRC: 8 M6.W.3 and 4 M7.W.3 markers in run E where the clock trunk rule's double-width wires jog
-  across the band's edge. The flow now routes the rule at each layer's own width (run F's routed
-  database), which no sign-off DRC has yet judged.
-- Flat timing: hold now passes everywhere; setup at SS misses clk_core (-61.0 ps, as the top) and
-  the `rst_core_n` path delay into `u_channel0`'s reset synchroniser (-55.3 ps), which the top's
-  sign-off does not see.
-- No fresh-clone `make signoff` of the current scripts, no release run, and no committed hand-off
-  views of the top yet.
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
   and the locked cell limits are twice the requirements' estimates (`signoff/pending`).
 
 Known weaknesses:
 
-- A repairing ECO round routes the whole level again in detail (43 minutes for the partition):
-  with the other wires kept, the router stopped on pins whose access the kept wires blocked
-  (`runs/eco_stage.rst`).
+- The partition's ECO rounds route the whole level again in detail (43 minutes for the
+  partition): with the other wires kept, the router stopped on pins whose access the kept wires
+  blocked (`runs/eco_stage.rst`). The top's later rounds keep the other wires and fall back to a
+  whole new route should the router stop; that fallback has not been exercised.
+- A round that lays only the changed nets again still takes 15 to 30 minutes at the top, since
+  the router passes over the whole die in every iteration.
 - The FIFO handshake's proof is bounded (100 steps, about one flush round after power-up) and
   covers safety only; liveness rests on the randomized simulation. The FIFO park mutant is killed
   by the partition's bench but survives in the top's draw (`runs/mutants.rst`).
-- The top's global routes are made from scratch after each repair round, which moves wires that
-  no repair touched; in the new structure's first rebuild the second round started at -436 ps.
-  The flow's first global route of the top needs 39 to 42 congestion iterations and twice the
+- The flow's first global route of the top needs 39 to 87 congestion iterations and twice the
   M7 demand of the later ones, where a route of the same database with the functional
-  constraints alone needed 18 to 20; the cause is not found, and its detours make the first
-  repair round chase paths of -300 to -500 ps.
+  constraints alone needed 18 to 20; the cause is not found.
 - The estimate on global routes does not see the trunk rule's width, so it reads the clock
   trunk about twice as resistive as drawn: run E's partition pins read 224 to 246 ps there and
   165 ps extracted.
