@@ -539,12 +539,13 @@ SRAMs count 62.1 mW, where the requirements assume 27 mW for them in all.
      - third pass
    * - ``fbc_top``, with its partitions
      - 2.0% (12.6 mV)
-     - 1.95%, 1.66% fed under 20 um bump pads (3.01%, 2.30% with one point a bump)
-     - 68.6 mW
-     - run E's final database, ``signoff run --only ir`` (record of runs F and H)
+     - 1.96%, 1.72% fed under 20 um bump pads (run E: 1.95%, 1.66%; 3.01%, 2.30% with one point
+       a bump)
+     - 79.6 mW
+     - run H's final database, sign-off (record of run H's ECO rounds)
    * - both
      - 3.0% (18.9 mV)
-     - about 2.05% on VDD and 1.78% on VSS, adding figures of two runs
+     - about 2.06% on VDD and 1.84% on VSS, adding figures of two runs
      -
      -
 
@@ -680,19 +681,18 @@ Known limits
 The open items stand in ``signoff/pending`` with their figures. For integration they mean the
 following.
 
-- The top is not signed off. In the second pass it missed setup by 76.7 ps at SS on the reply
-  crossing, hold by up to 16.0 ps (``func``) and 20.8 ps (``shift``) at FF and 3.0 ps at TT,
-  clock-pin slew on 6 pins (212.7 ps against 60 ps at TT), data slew on 7 pins (up to 445 ps
-  against 320 ps), and it left one M2 spacing violation at bank 4's pin edge. The third pass's
-  rebuild on the signed-off partition routed without violations. Before its ECO stage the flow's
-  report read setup −6.9 ps on ``clk_core`` and −17.0 ps on the reply crossing at SS, and hold
-  −10.0 ps at FF.
-- ``clk_core`` reaches every sink within 425.6 ps but spreads 176.4 ps across the hierarchy
-  against 100 ps (run E, nominal at SS): the drain output registers, held early by the drain
-  port's budget, stand at 249.2 ps.
-- Flat timing on run E meets hold in both modes at every corner and misses setup at SS on
-  ``clk_core`` (-61.0 ps) and on the ``rst_core_n`` bound into ``u_channel0`` (-55.3 ps), which
-  the top's timing on the partition view does not see.
+- The top is signed off on run H's final database (``SIGNOFF PASS fbc_top``): setup +6.4 ps at
+  SS and hold +5.0 ps at FF, the worst of both modes. That database was finished by ECO rounds
+  of a later flow than the one that routed it, and its hand-off views are not committed; the
+  views that integration takes come from a fresh-clone run of one commit, which has not
+  finished.
+- ``clk_core`` reaches every sink within 437.8 ps but spreads 181.2 ps across the hierarchy
+  against 100 ps (run H, nominal at SS): the drain output registers, held early by the drain
+  port's budget, stand at 256.6 ps.
+- Flat timing on run H meets setup in both modes at every corner and misses hold at FF by up to
+  2.9 ps on 54 endpoints where the partition's pins meet top logic (``fv*_fail`` into the
+  capture registers, ``lw_word`` into ``u_chbuf3``, two scan inputs): the partition's timing view
+  reads the hold at its pins about 8 ps better than its netlist does.
 - The top is 1.57:1, not about 2:1 (Siracusa-FBC Specification, section Floorplan).
 - The SRAMs are the kit's stand-ins, with a typical view only and empty layout.
 - The drop figures rest on the plan's bump grid with pads of half the pitch. A smaller pad reads
