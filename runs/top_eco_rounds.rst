@@ -215,4 +215,10 @@ Known weaknesses
   database is not what the flow of one commit builds from a clean checkout; a fresh-clone run of
   the flow with all these fixes is still to be made.
 - The hold of the ``fv*_fail`` inputs reads about 8 ps better through the partition's timing view
-  than in flat timing, so flat timing misses where the top's sign-off passes by 5 ps.
+  than in flat timing, so flat timing misses where the top's sign-off passes by 5 ps. The cause:
+  ``write_timing_model`` leaves the constraints' 5% early and late derates out of the view. The
+  partition's FF view written with them and again after ``unset_timing_derate`` is the same to
+  the digit (``fv_fail[0]`` hold 82.53 ps against ``clk_vec``, ``lw_fails[5]`` clock to output
+  163.44 ps at the smallest load), where flat timing derates the partition's own clock insertion
+  late and its data early. The top's flow and sign-off then see about 5% of the partition's
+  internal clock and data path less hold pessimism than flat timing does.

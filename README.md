@@ -102,7 +102,7 @@ Open:
   shift budgets' offset added 61 delay cells in its third round.
 - Flat timing: setup passes everywhere; hold at FF misses by up to 2.9 ps on 54 endpoints where
   the partition's pins meet top logic, which the partition's timing view reads about 8 ps better
-  than its netlist.
+  than its netlist: `write_timing_model` leaves the constraints' 5% derates out of the view.
 - The locked macro power is added on top of the SRAMs' own Liberty power, so the band counts
   62 mW where the requirements assume 27 mW (`signoff/pending`, locked_macro_power).
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
