@@ -5,8 +5,8 @@ Run H (commit 35bd64e, ``runs/placement_density.rst``) was routed clean and, ext
 clk_core -12.7 ps, the ``cfg_rdata`` reply +40.0 ps and FF hold -8.2 ps. This record takes it
 through the flow's ECO stage to the final database, sign-off and the own checks, finds why the
 stage did not converge, and takes it on by three more rounds made with the fixes that commits
-4fc1d0d and 68451b9 put into the flow. Every run here used eight threads for detailed
-routing, on the third pass's partition views.
+4fc1d0d and 68451b9 put into the flow. Round 3 ran on six threads and every other
+round on eight, on the third pass's partition views.
 
 Rounds 1 and 2: every wire laid again
 -------------------------------------
