@@ -23,7 +23,7 @@ sign-off was repeated at commit 946fc37 on the same database with the committed 
 three more rounds made on its wires with the flow of commits 4fc1d0d and 68451b9, then the final
 database, hand-off views and `signoff run signoff/fbc_top.toml --record` (the sign-off
 configuration of commit a8c2355 with the top's `[[rebuilt]]` entries and the feed points of its
-DEF, and the pending rows of this commit), and the own checks on its final views. Run H was not
+DEF, and the pending rows of commit 24c790b), and the own checks on its final views. Run H was not
 made from a fresh clone, and no one commit's flow builds it; a fresh-clone `make signoff` of
 commit 68451b9 was started and has not finished (Status below).
 
