@@ -111,6 +111,9 @@ HANDOFF_REPORT ?=
 HANDOFF_VIEWS  := $(if $(filter fbc_channel,$(DESIGN)),$(addprefix $(BUILD_ROOT)/fbc_top/partition/fbc_channel,\
   .lef _slow.lib _typical.lib _fast.lib))
 
+# The extractor stamps the SPEF with the time of its run; the hand-off copy
+# leaves the time out, so that a rebuild of the same layout gives the same
+# file and checksum (the GDS and netlist carry no time).
 .PHONY: flow-handoff
 flow-handoff: $(DESIGN_DIR)/final.gds $(DESIGN_DIR)/final.v $(DESIGN_DIR)/final.spef $(HANDOFF_SDC_FILES) \
   $(HANDOFF_SDC_TEST)/result.txt $(HANDOFF_REPORT)
@@ -120,7 +123,7 @@ flow-handoff: $(DESIGN_DIR)/final.gds $(DESIGN_DIR)/final.v $(DESIGN_DIR)/final.
 	mkdir -p $(HANDOFF_DIR)/constraints
 	cp $(DESIGN_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(DESIGN_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(DESIGN_DIR)/final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	sed -e '1,10s/^\*DATE ".*"$$/*DATE "not recorded"/' $(DESIGN_DIR)/final.spef > $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/constraints/
 	$(if $(HANDOFF_VIEWS),cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/)
 	$(if $(HANDOFF_REPORT),cp $(HANDOFF_REPORT) $(HANDOFF_DIR)/)
