@@ -81,7 +81,10 @@ Closed:
   negative tests); utilization and SLVT share pass at both levels, and the top's clock-domain
   crossings pass (run H).
 - The partition's hand-off views are committed in `handoff/` (`make handoff-commit`), and its
-  sign-off holds them to the rebuilt ones.
+  sign-off holds them to the rebuilt ones. A fresh-clone rebuild of the partition (commit
+  68451b9) gave the same GDS, netlist, abstract, Liberty views, SDCs and hold report; its SPEF
+  differed only in the extractor's time stamp, which the hand-off copy now leaves out (commit
+  67758af).
 - On run H's wires the top's ECO rounds converged once the rounds after the first laid only the
   changed nets again and repaired setup without new nets, and the flow counted the shift
   budgets' input hold from the shift mode's earlier mean (commits 4fc1d0d and 68451b9,
