@@ -280,6 +280,28 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - 2,881.9 um2 cells; hold buffers 9.05%; 1.96% VDD, 1.72% VSS
      - `top_eco_rounds.rst`_
 
+   * - Fresh clone of commit d7bb949, ``make -j2 signoff``
+     - ``fbc_channel``
+     - sign-off: ``SIGNOFF PASS fbc_channel``, 29 passed, and ``--release`` passed
+     - +67.4 (SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 markers judged
+     - views equal to the committed ones
+     - `fresh_clone_run.rst`_
+
+   * - Fresh clone of commit d7bb949, ``make -j2 signoff``
+     - ``fbc_top``
+     - sign-off: ``SIGNOFF FAIL fbc_top`` (slack, electrical, record)
+     - -64.3 (SS func)
+     - -85.4
+     - +5.1 (FF, both modes)
+     - 0
+     - 0 markers judged
+     - 2,904.8 um2 cells; hold buffers 9.36%; 17 slew pins over; 1.96% VDD, 1.66% VSS
+     - `fresh_clone_run.rst`_
+
    * - Top drop fed at the bumps (second pass's database)
      - ``fbc_top``
      - sign-off ``power,ir``
@@ -317,3 +339,4 @@ slack: setup at SS and hold at FF, the worst of both modes.
 .. _top_ir_bumps.rst: top_ir_bumps.rst
 .. _placement_density.rst: placement_density.rst
 .. _top_eco_rounds.rst: top_eco_rounds.rst
+.. _fresh_clone_run.rst: fresh_clone_run.rst

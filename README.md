@@ -9,50 +9,45 @@ keeps a ping-pong pattern directory in two 256x32 SRAMs and drains the log on a 
 valid/ready port. It is built in ASAP7 with clk_core at 1.25 GHz, clk_vec0-3 at 1.0 GHz and
 clk_ctl at 100 MHz, in the modes `func` and `shift`.
 
-![Top level, run H final database](runs/img/fbc_top_final_run_h.png)
+![Top level, final database of the fresh-clone run](runs/img/fbc_top_final_fresh_d7bb949.png)
 
 ## Targets and results
 
-The partition's figures come from the third pass (`runs/third_pass.rst`): the second pass's routed
-partition through the routed ECO stage, then the final database, GDS, hand-off views and
-`signoff`, with the scripts of commit 60b6fd2 (sign-off and own checks at commit 3cb9c1c); its
-sign-off was repeated at commit 946fc37 on the same database with the committed hand-off views
-(`SIGNOFF PASS fbc_channel`, 29 passed, `rebuilt` among them). The top's figures come from run H
-(`runs/top_eco_rounds.rst`): placed, given its clock tree and routed with the flow of commit
-35bd64e on the third pass's partition views, taken through the two ECO rounds of that flow and
-three more rounds made on its wires with the flow of commits 4fc1d0d and 68451b9, then the final
-database, hand-off views and `signoff run signoff/fbc_top.toml --record` (the sign-off
-configuration of commit a8c2355 with the top's `[[rebuilt]]` entries and the feed points of its
-DEF, and the pending rows of commit 24c790b), and the own checks on its final views. Run H was not
-made from a fresh clone, and no one commit's flow builds it; a fresh-clone `make signoff` of
-commit 68451b9 was started and has not finished (Status below).
+Figures come from the fresh-clone run of commit d7bb949 (`runs/fresh_clone_run.rst`): a clone
+of main with an empty build folder, taken through `make -j2 signoff` (eight threads up to the
+top's global routing, twelve from its detailed routing on). The partition rebuilt to the
+committed views and is signed off, with `--release` too. The top's sign-off from that run fails
+on setup and data slew; the top's signed-off database is run H (`runs/top_eco_rounds.rst`),
+placed identically, whose ECO rounds were made with the flows of three commits, so that no one
+commit's flow builds it. Its figures stand in the last column.
 
-| Target (specification) | Partition `fbc_channel` (third pass) | Top `fbc_top` (run H) | Run |
-|---|---|---|---|
-| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
-| Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
-| About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,813 synthesized, besides SRAMs and partitions | sign-off `size` |
-| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54% of the top's own area at the start, 59.2% routed | floorplan reports, own utilization check |
-| Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | floorplan report |
-| Setup and hold, both modes, SS, TT and FF | setup +67.4 ps (SS), +169.5 ps (TT), +198.3 ps (FF); hold +18.2 ps (SS), +10.4 ps (TT), +4.2 ps (FF) | setup +6.4 ps (SS), +131.3 ps (TT), +194.1 ps (FF) in `func`, +1,781.7 ps and more in `shift`; hold +23.2 ps (SS), +11.9 ps (TT), +5.0 ps (FF) in both modes (met) | sign-off `slack` |
-| Flat timing across the hierarchy | | setup met in both modes at every corner; hold at FF misses by up to 2.9 ps on 54 endpoints where partition pins meet top logic (`fv*_fail` into the capture registers, `lw_word` into `u_chbuf3`, two scan inputs), which the partition's timing view reads about 8 ps better (missed) | own flat timing |
-| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.2 to 266.3 ps, 50.1 ps | flat: 267.8 ps, 49.0 ps | own clock-tree report (nominal, SS) |
-| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat: 437.8 ps (met), 181.2 ps of skew from the drain output registers at 256.6 ps to the outer channel buffers' registers (missed; run E 425.6 ps and 176.4 ps, second pass 673.2 ps and 179.4 ps); drain output registers 287.9 ps derated against 300 (met) | own clock-tree report (nominal, SS) |
-| Hold buffers under 8% of standard-cell area | 5.41% | 9.05%: cross-domain 4.52%, SRAM 3.71%, scan chain 0.57%, other 0.26% (missed; run E 8.42%, second pass 7.29%) | own hold-buffer report |
-| SLVT at most 35% of cells | 2.45% | 4.49% | own SLVT report |
-| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed under the 28 bumps' 20 um pads: 1.96% VDD, 1.72% VSS against 2% (met) | sign-off `ir` |
-| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | DRC (101 sampled windows of 504), LVS and routing pass, 0 router violations | sign-off runs |
-| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 48.7 ps; 266.8 ps (met) | sign-off `clocks`, `electrical` |
-| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | own scan-shift simulation |
-| No control output unknown after reset (four-state) | | pass, 38 controls | own four-state simulation |
-| Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | sign-off runs |
+| Target (specification) | Partition `fbc_channel` (fresh clone) | Top `fbc_top` (fresh clone) | Top, run H | Run |
+|---|---|---|---|---|
+| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | same | bench `+test=workload` |
+| Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | same | bench `+test=workload` |
+| About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,813 synthesized, besides SRAMs and partitions | same | sign-off `size` |
+| Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54% of the top's own area at the start, 59.4% routed | 59.2% routed | floorplan reports, own utilization check |
+| Top about 2:1, channels at most 12 um | | 1.57:1, die 272.160 x 173.880 um (missed); channels 6.048 um | same | floorplan report |
+| Setup and hold, both modes, SS, TT and FF | setup +67.4 ps (SS), +169.5 ps (TT), +198.3 ps (FF); hold +18.2 ps (SS), +10.4 ps (TT), +4.2 ps (FF) | `func` setup -64.3 ps (SS, missed), +25.5 ps (TT), +73.4 ps (FF); `shift` setup +1,637.8 ps and more; hold +23.0 ps (SS), +11.4 ps (TT), +5.1 ps (FF) in both modes | setup +6.4 ps (SS); hold +5.0 ps (FF) (met) | sign-off `slack` |
+| Flat timing across the hierarchy | | setup misses on the same path (-64.3 ps, `func` SS); hold met in both modes at every corner | setup met; hold at FF -2.9 ps on 54 endpoints at the partitions' pins (missed) | own flat timing |
+| clk_vec insertion at most 350 ps, skew at most 80 ps | 216.2 to 266.3 ps, 50.1 ps | flat: 267.8 ps, 49.0 ps | 267.8 ps, 49.0 ps | own clock-tree report (nominal, SS) |
+| clk_core insertion at most 600 ps to every sink, skew at most 100 ps across the hierarchy | partition share 158.9 to 178.2 ps | flat: 397.7 ps (met), 144.6 ps of skew from the drain output registers at 253.1 ps to the top's registers (missed); drain output registers 283.2 ps derated against 300 (met) | 437.8 ps, 181.2 ps | own clock-tree report (nominal, SS) |
+| Hold buffers under 8% of standard-cell area | 5.41% | 9.36%: cross-domain 4.65%, SRAM 3.59%, scan chain 0.56%, other 0.56% (missed) | 9.05% | own hold-buffer report |
+| SLVT at most 35% of cells | 2.45% | 4.60% | 4.49% | own SLVT report |
+| Static IR drop at most 3% per rail (shared between levels) | 0.104% VDD, 0.122% VSS against 1% | fed under the 28 bumps' 20 um pads: 1.96% VDD, 1.66% VSS against 2% (met) | 1.96%, 1.72% | sign-off `ir` |
+| DRC, LVS, routing, antennas | pass (no antenna rules in the kit) | DRC (101 sampled windows of 504), LVS and routing pass, 0 router violations | same | sign-off runs |
+| Clock-pin slew at most 60 ps (TT), data slew at most 320 ps | 33.6 ps; 127.3 ps | 53.4 ps; 482.2 ps, 17 pins over at SS (missed) | 48.7 ps; 266.8 ps | sign-off `clocks`, `electrical` |
+| Scan shift through every chain | 4 of 4 chains | 20 of 20 chains | same | own scan-shift simulation |
+| No control output unknown after reset (four-state) | | pass, 38 controls | same | own four-state simulation |
+| Mutants and coverage (90% of lines and branches) | 29 of 30, 20 of 20; 99.6% lines, 99.4% branches | 29 of 30, 20 of 20; 99.5%, 98.6% | same | sign-off runs |
 
-Sign-off verdicts: `SIGNOFF PASS fbc_channel` (commit 31be7b8; 28 passed; repeated on the same
-database with the committed hand-off views at commit 946fc37: 29 passed, `rebuilt` among them)
-and, for run H after its fifth ECO round, `SIGNOFF PASS fbc_top: 30 passed; not applicable:
-frozen, antenna, faults, record` (recorded in `runs/signoff.csv`), with the partition's run in
-the same build folder. Power on the workload at TT is 2.745 mW for a partition (third pass) and
-79.6 mW for the top with its four partitions (run H; run E 68.6 mW).
+Sign-off verdicts of the fresh-clone run: `SIGNOFF PASS fbc_channel: 29 passed` (`rebuilt` and
+`record` among them), and the same with `--release`; `SIGNOFF FAIL fbc_top: 27 passed; failed:
+slack, electrical, record` (the record then held run H's figures). Its figures are recorded in
+`runs/signoff.csv` (`--record`), and with the rows `fbc_top:slack` and `fbc_top:electrical` in
+`signoff/pending` the top's verdict is `SIGNOFF OPEN`. Run H after its fifth ECO round: `SIGNOFF
+PASS fbc_top: 30 passed`. Power on the workload at TT: 2.77 mW for a partition, 79.7 mW for the
+top with its four partitions (fresh clone; run H 79.6 mW).
 
 ## Status
 
@@ -66,46 +61,38 @@ Closed:
   read no longer returns a cleared word (commit b6c9637, `runs/mutants.rst`). Coverage and
   mutants run in CI with the bench, and so do the channel FIFO handshake's bounded proof and
   randomized simulation (`make fifo`, `runs/fifo_reset.rst`).
-- Both levels rebuilt from a clean checkout to GDS, with hand-off views, and run through
-  `signoff` and every own check by `make -j3 signoff` (`runs/second_pass.rst`).
-- The routed ECO stage at both levels (`flow/eco.tcl`, `runs/eco_stage.rst`).
-- The partition is signed off: `SIGNOFF PASS fbc_channel` after its ECO stage
-  (`runs/third_pass.rst`), repeated at commit 31be7b8 with the new partition checks (28 passed).
+- `make signoff` from a clean checkout builds both levels to GDS, with hand-off views, and runs
+  `signoff` and every own check (`runs/fresh_clone_run.rst`).
+- The partition is signed off from the fresh clone: `SIGNOFF PASS fbc_channel`, and `signoff
+  run --release` passes; its rebuilt GDS, netlist, abstract, Liberty views, SDCs and hold report
+  equal the committed hand-off views (`make handoff-commit`, sign-off's `rebuilt`).
 - Hand-off SDCs for each level, mode and corner with the port budgets as plain figures, read back
   in a plain timer with the same port slacks (`make handoff`, `scripts/handoff_sdc.tcl`), and
   the hold-buffer report by class (`make hold-report`).
-- The top is signed off on run H's final database: `SIGNOFF PASS fbc_top`, 30 passed, with setup
-  and hold met in both modes at SS, TT and FF, DRC clean where run E had twelve width markers,
-  and the drop within its 2% share (`runs/top_eco_rounds.rst`).
-- Four-state and scan shift pass at both levels (the top on run H's final netlists, after their
-  negative tests); utilization and SLVT share pass at both levels, and the top's clock-domain
-  crossings pass (run H).
-- The partition's hand-off views are committed in `handoff/` (`make handoff-commit`), and its
-  sign-off holds them to the rebuilt ones. A fresh-clone rebuild of the partition (commit
-  68451b9) gave the same GDS, netlist, abstract, Liberty views, SDCs and hold report; its SPEF
-  differed only in the extractor's time stamp, which the hand-off copy now leaves out (commit
-  67758af).
-- On run H's wires the top's ECO rounds converged once the rounds after the first laid only the
-  changed nets again and repaired setup without new nets, and the flow counted the shift
-  budgets' input hold from the shift mode's earlier mean (commits 4fc1d0d and 68451b9,
-  specification section Timing repair); a run of that flow from routing is still to show it.
+- The top has been signed off once, on run H's final database: `SIGNOFF PASS fbc_top`, 30
+  passed (`runs/top_eco_rounds.rst`).
+- Four-state and scan shift pass at both levels, utilization and SLVT share pass at both levels,
+  and the top's clock-domain crossings pass (fresh clone).
 
 Open:
 
-- No fresh-clone `make signoff` of the current flow has finished: run H was routed with the flow
-  of commit 35bd64e and finished with the ECO rounds of commits 4fc1d0d and 68451b9 on its own
-  wires, so no one commit's flow builds it. A fresh-clone run of commit 68451b9 (eight threads)
-  was started; the partition alone takes about two hours and the top about four to five. No
-  release run and no committed hand-off views of the top yet; those come from that run.
-- clk_core across the hierarchy: 181.2 ps of skew against 100 in run H (run E 176.4 ps, second
-  pass 179.4 ps); insertion 437.8 ps against 600 is met. The early end is the drain output
-  registers (256.6 ps), which the drain port's budget holds early, the late end the outer channel
-  buffers' registers. Four structures have been tried (`runs/clock_structure.rst`).
-- Hold buffers at the top: 9.05% against 8% in run H (cross-domain 4.52%, SRAM 3.71%); the
-  shift budgets' offset added 61 delay cells in its third round.
-- Flat timing: setup passes everywhere; hold at FF misses by up to 2.9 ps on 54 endpoints where
-  the partition's pins meet top logic, which the partition's timing view reads about 8 ps better
-  than its netlist: `write_timing_model` leaves the constraints' 5% derates out of the view.
+- The top from the committed flow: the fresh-clone run misses setup by 64.3 ps (bank 5's read
+  data into the drain, 4 endpoints) and data slew on 17 pins (the long `cfg_wdata` nets to
+  `u_channel2`). Its global-route stage ended on a route whose overflow the router had cleared by
+  detours (33 congestion iterations, 11% more wire than the route before), and the ECO rounds
+  after the first repair setup without new buffers. The overflow lies over `u_channel2` and at
+  the SRAMs' pin edges, where only M6 and M7 pass (`signoff/pending`, fbc_top:slack and
+  fbc_top:electrical). No release 1.0 until the top passes from a clean checkout, and no
+  committed hand-off views of the top.
+- clk_core across the hierarchy: 144.6 ps of skew against 100 (run H 181.2 ps, run E 176.4 ps,
+  second pass 179.4 ps); insertion 397.7 ps against 600 is met. The early end is the drain output
+  registers, which the drain port's budget holds early. Four structures have been tried
+  (`runs/clock_structure.rst`).
+- Hold buffers at the top: 9.36% against 8% (run H 9.05%, run E 8.42%).
+- Flat timing: in the fresh-clone run only the setup path above misses. In run H, hold at FF
+  missed by up to 2.9 ps at the partitions' pins, which the partition's timing view reads about
+  8 ps better than its netlist, since `write_timing_model` leaves the constraints' 5% derates
+  out of the view; the fresh-clone layout does not show it, and the view's optimism stays.
 - The locked macro power is added on top of the SRAMs' own Liberty power, so the band counts
   62 mW where the requirements assume 27 mW (`signoff/pending`, locked_macro_power).
 - The top is 1.57:1, not about 2:1 (the specification's Floorplan section gives the arithmetic),
@@ -113,27 +100,27 @@ Open:
 
 Known weaknesses:
 
+- The top's result depends on which of the global-route stage's three routes needs the most
+  congestion iterations: with the same placement, run H read +14.2 ps at the end of global
+  routing and the fresh clone -107.9 ps.
 - The partition's ECO rounds route the whole level again in detail (43 minutes for the
   partition): with the other wires kept, the router stopped on pins whose access the kept wires
   blocked (`runs/eco_stage.rst`). The top's later rounds keep the other wires and fall back to a
   whole new route should the router stop; that fallback has not been exercised.
-- A round that lays only the changed nets again still takes 15 to 30 minutes at the top, since
-  the router passes over the whole die in every iteration.
+- A round that lays only the changed nets again still takes 15 to 42 minutes at the top, since
+  the router passes over the whole die in every iteration, and it judges its slew buffers without
+  wire on their new nets.
 - The FIFO handshake's proof is bounded (100 steps, about one flush round after power-up) and
   covers safety only; liveness rests on the randomized simulation. The FIFO park mutant is killed
   by the partition's bench but survives in the top's draw (`runs/mutants.rst`).
-- The flow's first global route of the top needs 39 to 87 congestion iterations and twice the
-  M7 demand of the later ones, where a route of the same database with the functional
-  constraints alone needed 18 to 20; the cause is not found.
 - The estimate on global routes does not see the trunk rule's width, so it reads the clock
   trunk about twice as resistive as drawn: run E's partition pins read 224 to 246 ps there and
   165 ps extracted.
 - The trunk rule's double width breaks M5's rectangles-only rule and M6's and M7's width rule, so
   its wires take each layer's own width ahead of detailed routing (`flow/fbc_top_route_rules.tcl`);
   the tree stage and global routing still count them at double width.
-- Detailed routing at the top spends most of its time at bank 4's pin edge: in the second pass,
-  and in run H, whose route held there at 36 violations until the router's stubborn-tiles pass.
-  The cause is not yet understood.
+- Detailed routing at the top spends most of its time at bank 4's pin edge. The cause is not yet
+  understood.
 - Arming assumes the tester sends no pattern start between the CONTROL write and its
   acknowledge; the hardware cannot detect a channel that starts one pattern apart.
 - `drn_ready` is timed from the mean clock arrival, like every input, and not against the die pin
