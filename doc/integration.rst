@@ -683,9 +683,10 @@ following.
 
 - The top is signed off on run H's final database (``SIGNOFF PASS fbc_top``): setup +6.4 ps at
   SS and hold +5.0 ps at FF, the worst of both modes. That database was finished by ECO rounds
-  of a later flow than the one that routed it, and its hand-off views are not committed; the
-  views that integration takes come from a fresh-clone run of one commit, which has not
-  finished.
+  of a later flow than the one that routed it, and its hand-off views are not committed. The
+  fresh-clone run of commit d7bb949 built the top with the flow of one commit and missed setup
+  by 64.3 ps and data slew on 17 pins (Run records, fresh-clone run of commit d7bb949), so no
+  top views for integration exist yet; the partition's committed views are signed off.
 - ``clk_core`` reaches every sink within 437.8 ps but spreads 181.2 ps across the hierarchy
   against 100 ps (run H, nominal at SS): the drain output registers, held early by the drain
   port's budget, stand at 256.6 ps.

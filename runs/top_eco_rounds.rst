@@ -212,8 +212,8 @@ Known weaknesses
 - The fallback of a changed-nets round (every net routed again after the router stops) has not
   been exercised: no round here stopped.
 - Rounds 3 to 5 were made on run H's round-2 wires with the later flow, so run H's final
-  database is not what the flow of one commit builds from a clean checkout; a fresh-clone run of
-  the flow with all these fixes is still to be made.
+  database is not what the flow of one commit builds from a clean checkout. The fresh-clone
+  run of that flow (commit d7bb949, ``fresh_clone_run.rst``) missed setup by 64.3 ps.
 - The hold of the ``fv*_fail`` inputs reads about 8 ps better through the partition's timing view
   than in flat timing, so flat timing misses where the top's sign-off passes by 5 ps. The cause:
   ``write_timing_model`` leaves the constraints' 5% early and late derates out of the view. The
