@@ -192,6 +192,20 @@ new net has no parasitics until it is routed (commit 68451b9). The remaining mis
 buffers: the SRAM output above and the long ``cfg_wdata`` nets to ``u_channel2``. Round 2
 inserted 54 slew buffers on 206 nets, and 22 pins were still over once they were routed.
 
+A fifth round, every wire laid again
+------------------------------------
+
+As an experiment outside the flow (whose stage runs at most four rounds), a fifth round was run
+on a copy of this build from round 4's database, with every wire laid again and setup repaired
+with buffering allowed (``ECO_REROUTE=all``, twelve threads). Its repair found 152 nets over
+the flow's 150 ps slew limit and inserted one buffer, and its setup repair tried to buffer the
+drain and ``u_chbuf3`` nets and could not (``makeBufferedNet failed``, RSZ-0075; round 1 logged
+147 of these); two threshold swaps and two pin swaps then read -5.5 ps by the round's measure.
+Routed and extracted, the round read -68.9 ps, hold +22.7 ps (SS) and +4.9 ps (FF), and 13 pins
+over the library's limits. A pin swap on a net with extracted parasitics is judged on the
+wire's old ends, so the round's measure counted gains that the new route does not have. The
+round is not in the flow, and its database went no further.
+
 Weaknesses this run shows
 -------------------------
 
@@ -200,6 +214,7 @@ Weaknesses this run shows
   routing, with the same placement. The overflow comes from a few places where only M6 and M7
   pass: over ``u_channel2`` and at the SRAMs' pin edges.
 - An ECO round after the first cannot buffer a net that needs it, and its slew buffers are
-  judged without wire on their new nets.
+  judged without wire on their new nets. A round that may buffer could not buffer these nets on
+  extracted parasitics either (RSZ-0075), and its pin swaps read gains that routing takes back.
 - The drain output registers' early clock (the drain port's budget) takes 106 ps from the SRAM
   read paths into them.
