@@ -183,7 +183,15 @@ over bank 4 (x 170 to 190 um, y 140 to 160 um), its pin edge; and over banks 2 a
 80 um, y 160 um). Those are the cells that the 33 iterations cleared by detours. The same copy
 with the last route made incremental (``global_route -start_incremental`` ahead of the second
 round's repairs and ``-end_incremental`` after them) measured 318,921 um and setup -52.6 ps, but
-hold at FF -28.4 ps on 427 endpoints; neither is a fix as it stands.
+hold at FF -28.4 ps on 427 endpoints; neither is a fix as it stands. A third copy kept the
+flow's three routes and added a third round of repairs on the last one (slew and capacitance,
+setup, hold), with the changed nets routed incrementally: the repairs added 510 slew buffers on
+284 nets and met setup but for -23.7 ps on ``u_drain/drn_data[6]``; routed, it read setup -21.8
+ps and 345,598 um, and hold at FF -52.8 ps on 22 ``clk_ctl`` endpoints. The worst of them,
+``u_regs/reg_rdata[23]_reg`` into ``reg_rdata[29]_reg``, has 109.3 ps of wire and a 329 ps slew
+at the capturing clock pin, on the leaf net ``clkbuf_4_1__f_ctl_clk``: the incremental route
+laid a clock leaf whose sinks had moved again with a detour. Incremental global routing after
+repairs has to keep the clock nets as they are.
 
 The ECO rounds do not undo detours. Round 1 routes every net again in detail, but on its global
 routes, and only nets with new cells get new ones. From round 2 on, a round buffers only where a
