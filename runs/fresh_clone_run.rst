@@ -189,9 +189,10 @@ setup, hold), with the changed nets routed incrementally: the repairs added 510 
 284 nets and met setup but for -23.7 ps on ``u_drain/drn_data[6]``; routed, it read setup -21.8
 ps and 345,598 um, and hold at FF -52.8 ps on 22 ``clk_ctl`` endpoints. The worst of them,
 ``u_regs/reg_rdata[23]_reg`` into ``reg_rdata[29]_reg``, has 109.3 ps of wire and a 329 ps slew
-at the capturing clock pin, on the leaf net ``clkbuf_4_1__f_ctl_clk``: the incremental route
-laid a clock leaf whose sinks had moved again with a detour. Incremental global routing after
-repairs has to keep the clock nets as they are.
+at the capturing clock pin, on the leaf net ``clkbuf_4_1__f_ctl_clk``. Why the incremental
+route gave that clock leaf so long a wire (a sink moved by the legalizer, or the leaf laid
+again around the new cells) was not traced; a clock net that an incremental route lays again
+can cost hold at every one of its sinks.
 
 The ECO rounds do not undo detours. Round 1 routes every net again in detail, but on its global
 routes, and only nets with new cells get new ones. From round 2 on, a round buffers only where a
