@@ -110,6 +110,13 @@ Known weaknesses:
 - A round that lays only the changed nets again still takes 15 to 42 minutes at the top, since
   the router passes over the whole die in every iteration, and it judges its slew buffers without
   wire on their new nets.
+- On extracted parasitics the ECO rounds' setup repair cannot buffer the nets that need it
+  (RSZ-0075), and it judges a pin swap on the wire's old ends: a fifth round tried on a copy of
+  the fresh-clone build read -5.5 ps by its own measure and -68.9 ps routed
+  (`runs/fresh_clone_run.rst`).
+- Repairs on the last global route with the changed nets routed incrementally met setup to
+  -21.8 ps on a copy, but the incremental route gave a `clk_ctl` clock leaf a 109 ps wire and
+  hold missed by 52.8 ps; the cause is not traced.
 - The FIFO handshake's proof is bounded (100 steps, about one flush round after power-up) and
   covers safety only; liveness rests on the randomized simulation. The FIFO park mutant is killed
   by the partition's bench but survives in the top's draw (`runs/mutants.rst`).
