@@ -192,7 +192,10 @@ ps and 345,598 um, and hold at FF -52.8 ps on 22 ``clk_ctl`` endpoints. The wors
 at the capturing clock pin, on the leaf net ``clkbuf_4_1__f_ctl_clk``. Why the incremental
 route gave that clock leaf so long a wire (a sink moved by the legalizer, or the leaf laid
 again around the new cells) was not traced; a clock net that an incremental route lays again
-can cost hold at every one of its sinks.
+can cost hold at every one of its sinks. A fourth copy held back 10% of M2 to M4 in place of
+20% (``ROUTE_LAYER_ADJUSTMENT``), for more room in the band: its routes measured 295,452,
+334,481 and 343,307 um after 13, 30 and 33 congestion iterations, and it read setup -129.0 ps
+and hold at FF -61.3 ps, so the band's lower layers are not where the overflow comes from.
 
 The ECO rounds do not undo detours. Round 1 routes every net again in detail, but on its global
 routes, and only nets with new cells get new ones. From round 2 on, a round buffers only where a
