@@ -6,7 +6,7 @@ FLOW        := $(MAKE) -f flow/Makefile.flow NUM_THREADS=$(NUM_THREADS)
 TOP_CI      := $(FLOW) DESIGN=fbc_top PARTITION_STAGE=placed
 CI_OUT      := build/ci
 
-.PHONY: all model test-model fifo channel top bench mutants early check-floorplan check-scan final handoff clock-breakdown signoff ci clean
+.PHONY: all model test-model fifo channel top bench bench-depth mutants early check-floorplan check-scan final handoff clock-breakdown signoff ci clean
 
 all: top
 
@@ -16,6 +16,7 @@ all: top
 include scripts/checks.mk
 include scripts/sim.mk
 include scripts/fifo.mk
+include scripts/bench_depth.mk
 
 # REFERENCE MODEL
 model:
@@ -189,7 +190,7 @@ signoff: signoff-fbc_channel signoff-fbc_top signoff-own
 	done
 	@cat $(SIGNOFF_OUT)/own.txt
 
-ci: test-model mutants fifo
+ci: test-model mutants bench-depth fifo
 	$(FLOW) DESIGN=fbc_channel flow-ci
 	$(MAKE) early check-floorplan check-scan
 

@@ -1286,9 +1286,10 @@ compares every logged fail, flag and tag with what it drove, per channel and per
      - caps from 0 to 100 and the maximum, the cap tag's contents, a word count of 4,096, a
        disabled channel's words counted nowhere
    * - ``overflow``
-     - drops inside and at the end of a pattern, escapes decoded at the true vectors, flags in the
-       right pattern, dropped-window counts in ``STATUS``, one channel at 9 of 16 groups with no
-       drop
+     - back-to-back patterns of 64 vectors on channel 0 with every vector failing in 9, then in 10
+       of 16 groups, with no drop, then drops inside and at the end of a pattern, escapes decoded
+       at the true vectors, flags in the right pattern, dropped-window counts in ``STATUS``, one
+       channel at 9 of 16 groups with no drop
    * - ``registers``
      - - every register's reset value and access, reserved addresses, mask, snapshot
        - counters with ``CLEAR_COUNTERS`` and saturation, and after every pin group is clocked
@@ -1330,11 +1331,15 @@ compares every logged fail, flag and tag with what it drove, per channel and per
      - ``drn_ready`` held low across 300 short patterns, the fill page full
 
 A second bench, ``fbc_channel_tb``, drives one partition on its own, since the channel's
-``lw_*`` side is no top port. Its five runs check the first-word latency where the word leaves the
-channel (within 24 ``clk_vec`` cycles of the window's first capture, over stepped phases of
-``clk_core`` against ``clk_vec``), the seven-edge park of the FIFO after ``rst_vec_n``, and
-resets across the FIFO's flush rounds and word transfers. The top's ``reset_min`` also sweeps
-``rst_core_n`` across top register reads.
+``lw_*`` side is no top port. Its seven runs check the first-word latency where the word leaves
+the channel (within 24 ``clk_vec`` cycles of the window's first capture, over stepped phases of
+``clk_core`` against ``clk_vec``), the seven-edge park of the FIFO after ``rst_vec_n``, resets
+across the FIFO's flush rounds and word transfers, and 30 back-to-back patterns of 64 vectors
+that fail on every vector in 9 or in 10 groups (``back_to_back``). These must drop no window:
+the stream holds no escape, no end marker carries overflow, and ``STATUS`` shows no dropped
+window. The sign-off runs use the default ``FIFO_DEPTH``, and ``make bench-depth`` repeats all
+seven on a copy of the partition at depth 8. The top's ``reset_min`` also sweeps ``rst_core_n``
+across top register reads.
 
 The bench applies every reset at its minimum length, except where a run holds one longer on
 purpose (an access or an arm that waits for a reset to end, and test mode). On every read, in

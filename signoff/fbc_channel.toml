@@ -39,8 +39,10 @@ name = "fakeram7_256x32"
 model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
 
 # The partition alone, timed at its lw_* port: first-word latency over the
-# phases of clk_vec against clk_core, the restart marker after rst_vec_n, and
-# resets across flush rounds and word transfers.
+# phases of clk_vec against clk_core, the restart marker after rst_vec_n,
+# resets across flush rounds and word transfers, and back-to-back patterns
+# failing on every vector in 9 and in 10 groups, which must drop no window.
+# make bench-depth repeats these runs at FIFO_DEPTH 8.
 [[extra_bench]]
 top = "fbc_channel_tb"
 files = ["tb/fbc_channel_tb.sv"]
@@ -51,6 +53,8 @@ plusargs = [
   "+test=park +seed=3",
   "+test=park +seed=4 +drift=1 +phase_ps=610",
   "+test=flush +seed=5",
+  "+test=back_to_back +groups=9 +seed=6",
+  "+test=back_to_back +groups=10 +seed=7",
 ]
 
 [[mode]]

@@ -54,6 +54,7 @@ module fbc_channel_tb;
   int unsigned seed = 1;
   bit          drift_on = 1'b0;
   bit          verbose = 1'b0;
+  int          groups = 9;                // failing groups per vector, back_to_back
   int          errors = 0;
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
   real         watchdog_ns = 40000.0;
@@ -318,6 +319,9 @@ module fbc_channel_tb;
   bit          credit_seen [2] = '{1'b0, 1'b0};
   real         latency_worst = 0.0;
   int          latency_windows = 0;
+  bit          rx_stream [$];             // payload bits of the pattern being received
+  bit          rx_diverged = 1'b0;        // left the expected stream, walked again at its end
+  int          windows_dropped = 0;
 
   always @(posedge clk_core) begin
     #0.200;
@@ -370,10 +374,11 @@ module fbc_channel_tb;
         markers++;
 
         // patterns that a reset cut end here
+        if (rx_diverged && rx_pattern < patterns.size())
+          walk_stream(rx_pattern, 1'b1);
         while (rx_pattern < patterns.size() && patterns[rx_pattern].cut)
           rx_pattern++;
-        rx_bits = 0;
-        rx_window = 0;
+        clear_stream();
         return;
       end
       if (marker_expected && !(rx_pattern < patterns.size() && patterns[rx_pattern].cut)) begin
@@ -387,11 +392,12 @@ module fbc_channel_tb;
       pat = patterns[rx_pattern];
       if (word[58:0] != 0)
         fail($sformatf("pattern %0d: end marker %016h, expected no overflow and order kept", rx_pattern, word));
-      if (rx_bits != pat.stream.size() && !pat.cut)
+      if (rx_diverged)
+        walk_stream(rx_pattern, pat.cut);
+      else if (rx_bits != pat.stream.size() && !pat.cut)
         fail($sformatf("pattern %0d ended after %0d of %0d stream bits", rx_pattern, rx_bits, pat.stream.size()));
       rx_pattern++;
-      rx_bits = 0;
-      rx_window = 0;
+      clear_stream();
       return;
     end
     if (kind == 2'd2) begin
@@ -422,15 +428,20 @@ module fbc_channel_tb;
         return;
       end
     end
+    for (int b = 0; b < length; b++)
+      rx_stream.push_back(word[b]);
+    if (rx_diverged)
+      return;
     if (rx_bits + length > pat.stream.size()) begin
-      fail($sformatf("pattern %0d: word %016h runs to stream bit %0d of %0d", rx_pattern, word, rx_bits + length,
-                     pat.stream.size()));
+      rx_diverged = 1'b1;
       return;
     end
     for (int b = 0; b < length; b++) begin
       if (word[b] != pat.stream[rx_bits + b]) begin
-        fail($sformatf("pattern %0d: word %016h differs at stream bit %0d", rx_pattern, word, rx_bits + b));
-        break;
+        if (verbose)
+          $display("pattern %0d: word %016h differs at stream bit %0d", rx_pattern, word, rx_bits + b);
+        rx_diverged = 1'b1;
+        return;
       end
       want_fails += pat.fail_bit[rx_bits + b];
     end
@@ -445,6 +456,80 @@ module fbc_channel_tb;
       rx_window++;
     end
     rx_bits += length;
+  endfunction
+
+  function automatic void clear_stream();
+    rx_bits = 0;
+    rx_window = 0;
+    rx_stream.delete();
+    rx_diverged = 1'b0;
+  endfunction
+
+  function automatic logic [15:0] stream_field(int position, int width);
+    logic [15:0] value = '0;
+    for (int k = 0; k < width; k++)
+      value[k] = rx_stream[position + k];
+    return value;
+  endfunction
+
+  // A pattern whose words left the expected stream is walked again at its end, record by record, where an escape
+  // (8'h01, 16'h0000, count) stands for dropped windows. A drop is then reported as such, and any other difference
+  // at the window whose record holds it. A cut pattern may stop anywhere.
+  function automatic void walk_stream(int number, bit cut);
+    pattern_c pat = patterns[number];
+    int windows = pat.window_at.size();
+    int position = 0;
+    int window = 0;
+    int dropped = 0;
+    int escapes = 0;
+    int first_drop = -1;
+    while (position < rx_stream.size()) begin
+      int first;
+      int length;
+
+      // escape
+      if (rx_stream.size() - position >= 40 && stream_field(position, 8) == 8'h01 &&
+          stream_field(position + 8, 16) == 16'h0000) begin
+        int count = stream_field(position + 24, 16);
+        if (first_drop < 0)
+          first_drop = window;
+        escapes++;
+        dropped += count;
+        window += count;
+        position += 40;
+        continue;
+      end
+
+      // window record
+      if (window >= windows) begin
+        fail($sformatf("pattern %0d: record at stream bit %0d after the last of %0d windows", number, position,
+                       windows));
+        return;
+      end
+      first = pat.window_at[window];
+      length = ((window + 1 < windows) ? pat.window_at[window + 1] : pat.stream.size()) - first;
+      for (int b = 0; b < length; b++) begin
+        if (position + b >= rx_stream.size()) begin
+          if (!cut)
+            fail($sformatf("pattern %0d: stream ends inside the record of window %0d", number, window));
+          return;
+        end
+        if (rx_stream[position + b] != pat.stream[first + b]) begin
+          fail($sformatf("pattern %0d: window %0d differs at bit %0d of its record", number, window, b));
+          return;
+        end
+      end
+      position += length;
+      window++;
+    end
+    windows_dropped += dropped;
+    if (dropped != 0)
+      fail($sformatf("pattern %0d: %0d of %0d windows dropped, from window %0d on, in %0d escape record%s", number,
+                     dropped, windows, first_drop, escapes, (escapes == 1) ? "" : "s"));
+    if (window > windows)
+      fail($sformatf("pattern %0d: escapes run to window %0d of %0d", number, window, windows));
+    else if (window < windows && !cut)
+      fail($sformatf("pattern %0d: stream ends after %0d of %0d windows", number, window, windows));
   endfunction
 
   // The word must be on lw_* no later than the 24th clk_vec edge after the capture edge.
@@ -463,6 +548,31 @@ module fbc_channel_tb;
       fail($sformatf("pattern %0d window %0d: first word on lw_valid %0.3f ns after its first vector, beyond %0d clk_vec cycles",
                      number, window, edge_ns - capture_ns, LATENCY_CYCLES));
   endfunction
+
+  // CONFIGURATION PORT
+  // One read through the four-phase handshake. The fields are set up with the request, half a clk_vec cycle clear of
+  // the edges, as the top's master holds them.
+  localparam logic [6:0] C_STATUS = 7'h03;
+
+  task automatic cfg_read(input logic [6:0] address, output logic [31:0] data);
+    real deadline;
+    @(negedge clk_vec);
+    cfg_we = 1'b0;
+    cfg_addr = address;
+    cfg_req = 1'b1;
+    deadline = $realtime + 100.0;
+    while (!cfg_ack && $realtime < deadline)
+      @(negedge clk_vec);
+    if (!cfg_ack)
+      fail($sformatf("no cfg_ack within 100 ns of a read of address %02h", address));
+    data = cfg_rdata;
+    cfg_req = 1'b0;
+    deadline = $realtime + 100.0;
+    while (cfg_ack && $realtime < deadline)
+      @(negedge clk_vec);
+    if (cfg_ack)
+      fail($sformatf("cfg_ack still high 100 ns after the request fell, address %02h", address));
+  endtask
 
   // RESETS
   task automatic power_on();
@@ -709,22 +819,58 @@ module fbc_channel_tb;
     end
   endtask
 
+  // BACK-TO-BACK PATTERNS
+  // Patterns of 64 vectors, every vector failing in exactly the given number of the 16 groups, each pattern starting
+  // in the cycle after the last one ended. With up to 10 groups the records stay under 60 bits a vector, so the
+  // channel must keep up and drop no window, at a pattern end or inside one.
+  localparam int BACK_TO_BACK_LENGTH = 64;
+
+  task automatic run_back_to_back(input int count, input int fail_groups);
+    logic [31:0] status;
+    int   words_before = words;
+    real  start_ns;
+    $display("PHASE back-to-back patterns of %0d vectors in %0d of 16 groups, %0d patterns", BACK_TO_BACK_LENGTH,
+             fail_groups, count);
+    if (fail_groups < 1 || fail_groups > 16)
+      fail($sformatf("back_to_back: %0d failing groups asked for", fail_groups));
+    wait_drivers_idle();
+    for (int p = 0; p < count; p++) begin
+      logic [63:0] vectors [$];
+      for (int i = 0; i < BACK_TO_BACK_LENGTH; i++)
+        vectors.push_back(groups_vector(fail_groups));
+      add_pattern(vectors, 1'b0);
+    end
+    start_ns = $realtime;
+    wait_received(count * BACK_TO_BACK_LENGTH + 2000.0);
+
+    // dropped windows seen by the channel itself
+    cfg_read(C_STATUS, status);
+    $display("back_to_back: %0d groups, %0d patterns, %0d words in %0.0f ns, %0d windows dropped in the stream, STATUS %08h",
+             fail_groups, count, words - words_before, $realtime - start_ns, windows_dropped, status);
+    if (status[31:16] != 0 || status[3])
+      fail($sformatf("STATUS %08h: %0d windows dropped, overflow_seen %0d", status, status[31:16], status[3]));
+    if (status[2:0] != 3'b100)
+      fail($sformatf("STATUS %08h: expected the FIFO running, no pattern open and order kept", status));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("drift=%d", drift_on));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("groups=%d", groups));
     rng = rng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     for (int i = 0; i < 8; i++)
       void'(rand32());
     $display("fbc_channel_tb: test %s, seed %0d, clk_vec drift %0d", test_name, seed, drift_on);
     power_on();
     case (test_name)
-      "latency": run_latency(240);
-      "park":    run_park(60);
-      "flush":   run_flush(48, 48);
-      default:   fail($sformatf("unknown test %s", test_name));
+      "latency":      run_latency(240);
+      "park":         run_park(60);
+      "flush":        run_flush(48, 48);
+      "back_to_back": run_back_to_back(30, groups);
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("fbc_channel_tb: %0d words on the link, %0d restart markers, %0d patterns", words, markers,
              patterns.size());

@@ -25,6 +25,8 @@
     task run_overflow();
       watchdog_ns = 80000.0;
       arm_logging();
+      phase_back_to_back(9, 16);
+      phase_back_to_back(10, 16);
       phase_overflow();
       phase_single_channel(3, 1200);
       run_case("dense");

@@ -371,6 +371,36 @@
       no_overflow = 1'b0;
     endtask
 
+    // Channel 0 sends patterns of 64 vectors back to back, the next starting in the cycle after the last one ended,
+    // with every vector failing in exactly the given number of groups. The other channels send sparse patterns of the
+    // same length. Up to 10 groups the channel must keep up, so no window drops, at a pattern end or inside one.
+    task phase_back_to_back(input int groups, input int count);
+      logic [31:0] data;
+      $display("PHASE back-to-back patterns on channel 0 in %0d of 16 groups at %0.0f ns", groups, $realtime);
+      wait_quiet();
+      no_overflow = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        for (int v = 0; v < 64; v++) begin
+          item_t item;
+          item.fail = groups_vector(groups);
+          item.valid = 1'b1;
+          item.pstart = (v == 0);
+          item.pend = (v == 63);
+          drive_q[0].push_back(item);
+        end
+        for (int ch = 1; ch < 4; ch++)
+          add_pattern(ch, 64, K_SPARSE);
+      end
+      wait_quiet();
+      no_overflow = 1'b0;
+      for (int ch = 0; ch < 4; ch++) begin
+        chan_read(ch, C_STATUS, data);
+        if (data[31:16] != 0 || data[3])
+          fail($sformatf("channel %0d STATUS %08h: %0d windows dropped, overflow_seen %0d", ch, data, data[31:16],
+                         data[3]));
+      end
+    endtask
+
     // A stuck pin on every channel, pattern lengths 8k+1 to 8k+7.
     task phase_stuck_pin();
       $display("PHASE stuck pin at %0.0f ns", $realtime);
