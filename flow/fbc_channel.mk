@@ -4,13 +4,16 @@ SYNTH_DRIVER   ?= BUFx2_ASAP7_75t_$(PRIMARY_VT)
 SYNTH_LOAD_FF  ?= 3.9
 
 # FLOORPLAN
-# The core is the cell area after the scan swap over the utilization. Its
+# The outline is the one of RTL freeze, where the cell area after the scan
+# swap at 52% utilization gave a core of 59.616 x 121.230 um. It stays fixed,
+# because the top is floorplanned around four copies of it. Its
 # height-to-width ratio is set by the top: a narrower partition shortens the
 # partition row, which sets the die width, so that the top's own area starts
-# at its 54% (about 60 by 122 um of core at the measured cell area).
+# at its 54%.
 CORE_UTILIZATION     ?= 0.52
-CORE_ASPECT          ?= 2.035
 CORE_MARGIN          ?= 1.08
+DIE_AREA             ?= 0 0 61.776 123.390
+CORE_AREA            ?= 1.08 1.08 60.696 122.310
 TAP_DISTANCE         ?= 25
 SCAN_EXCLUDE_MODULES ?= fbc_sync fbc_reset_sync
 SCAN_ENABLE_PORT     ?= scan_en
@@ -23,6 +26,7 @@ PDN_TCL ?= $(FLOW_DIR)/fbc_channel_pdn.tcl
 
 # PLACEMENT
 SDC_FILE          ?= constraints/fbc_channel_impl.sdc
+SDC_OTHER_LEVELS  ?= $(dir $(SDC_FILE))fbc_top_%
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M5
 MIN_CLOCK_LAYER   ?= M4

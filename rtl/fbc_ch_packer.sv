@@ -27,15 +27,16 @@ module fbc_ch_packer (
   assign clear = rst | restart;
 
   // RESIDUE STATE
-  // Lengths count nibbles. The residue holds up to 36 nibbles, because a
-  // fragment of 22 nibbles may be appended to 14 while the output is busy.
-  logic [143:0] residue;
-  logic [35:0]  residue_flags;            // nibble holds a group value
-  logic [5:0]   residue_length;
-  logic         residue_short;            // residue_length < 15
-  logic         residue_spill;            // one word plus under 15 nibbles, not an ended tail
-  logic [3:0]   append_at;                // where the next fragment lands
-  logic         end_flush;                // residue holds the tail of an ended pattern
+  // The residue holds three word slots, 45 nibbles. A pattern's end pads its
+  // tail to a whole slot, and the next pattern's fragments are appended in
+  // the slots above while the tail and the end markers take the output.
+  logic [179:0] residue;
+  logic [44:0]  residue_flags;            // nibble holds a group value
+  logic [1:0]   slots;                    // whole slots held
+  logic [3:0]   append_at;                // nibbles held above the whole slots
+  logic [1:0]   end_slots;                // slots of an ended pattern, lowest first
+  logic [3:0]   flush_at;                 // terminator nibble of the last end slot, 0 for none
+  logic         residue_short;            // slots == 0
   logic [8:0]   marker_count;
   logic         marker_pending;
   logic         marker_first;
@@ -49,132 +50,156 @@ module fbc_ch_packer (
   // stages never stall and the packer needs no ready from the FIFO.
   assign room = ~inflight[2];
 
+  // OUTPUT SLOT
+  // One word a cycle, in this order: the slots of an ended pattern, its
+  // markers, then data of the next pattern.
+  logic slot_word;
+  logic send_marker;
+  logic normal_slot;
+  logic ending;
+
+  assign ending = end_slots != 2'd0;
+  assign slot_word = room & ~residue_short & (ending | ~marker_pending);
+  assign send_marker = room & ~ending & marker_pending;
+  assign normal_slot = room & ~ending & ~marker_pending & residue_short;
+
   // APPEND
   logic         accept;
-  logic         take_slot;
+  logic         fits;
   logic         end_blocked;
-  logic [143:0] residue_base;
-  logic [35:0]  residue_flags_base;
+  logic [5:0]   free_stay;
+  logic [1:0]   base_slot;
   logic [143:0] shifted_data;
   logic [35:0]  shifted_flags;
-  logic [143:0] combined;
-  logic [35:0]  combined_flags;
-  logic [5:0]   combined_length;
+  logic [179:0] placed_data;
+  logic [44:0]  placed_flags;
+  logic [179:0] residue_base;
+  logic [44:0]  residue_flags_base;
+  logic [179:0] combined;
+  logic [44:0]  combined_flags;
   logic         combined_full;
   logic         combined_over;
   logic [3:0]   append_plus_one;
   logic [3:0]   append_plus_two;
 
-  // A fragment is also taken while a full word leaves the residue, and an end
-  // while the last marker of the previous end leaves. Back-to-back patterns
-  // with a failing vector every cycle would otherwise lose a slot at each end.
-  assign take_slot = residue_short | (residue_spill & ~marker_pending);
-  assign end_blocked = marker_pending & (end_flush | ~marker_last);
-  assign frag_ready = take_slot & room & ~(end_blocked & frag_end);
+  // A fragment is taken whenever it fits above what stays after this
+  // cycle's word. Back-to-back patterns with a failing vector every cycle
+  // would otherwise lose an encoder cycle at each end.
+  always_comb begin
+    case (slots)
+      2'd0: free_stay = 6'd45 - {2'b00, append_at};
+      2'd1: free_stay = 6'd30 - {2'b00, append_at};
+      2'd2: free_stay = 6'd15 - {2'b00, append_at};
+      default: free_stay = 6'd0;
+    endcase
+  end
+
+  assign fits = slot_word ? {1'b0, frag_length} <= free_stay + 6'd15 : {1'b0, frag_length} <= free_stay;
+  assign end_blocked = ending | (marker_pending & ~marker_last);
+  assign frag_ready = room & fits & ~(end_blocked & frag_end);
   assign accept = frag_valid & frag_ready;
 
-  // Append behind what stays after this cycle's word, and at 0 behind an
-  // ended tail, which leaves whole as its own flush word.
-  assign residue_base = residue_short ? residue : {60'd0, residue[143:60]};
-  assign residue_flags_base = residue_short ? residue_flags : {15'd0, residue_flags[35:15]};
-
+  // The fragment lands at the nibble offset within its slot, then at the
+  // first slot that stays after this cycle's word.
+  assign base_slot = slots - 2'(slot_word);
   assign shifted_data = {56'd0, frag_data} << {append_at, 2'b00};
   assign shifted_flags = {14'd0, frag_flags} << append_at;
-  assign combined = shifted_data | (residue_base & {144{~end_flush}});
-  assign combined_flags = shifted_flags | (residue_flags_base & {36{~end_flush}});
-  assign combined_length = {2'b00, append_at} + {1'b0, frag_length};
+
+  always_comb begin
+    case (base_slot)
+      2'd0: begin
+        placed_data = {36'd0, shifted_data};
+        placed_flags = {9'd0, shifted_flags};
+      end
+      2'd1: begin
+        placed_data = {shifted_data[119:0], 60'd0};
+        placed_flags = {shifted_flags[29:0], 15'd0};
+      end
+      2'd2: begin
+        placed_data = {shifted_data[59:0], 120'd0};
+        placed_flags = {shifted_flags[14:0], 30'd0};
+      end
+      default: begin
+        placed_data = 180'd0;
+        placed_flags = 45'd0;
+      end
+    endcase
+  end
+
   // 15 - append_at is ~append_at, so the length tests need no adder
   assign combined_full = frag_length >= {1'b0, ~append_at};
   assign combined_over = frag_length >= 5'd15 + {1'b0, ~append_at};
   assign append_plus_one = append_at + frag_length[3:0] + 4'd1;
   assign append_plus_two = append_at + frag_length[3:0] + 4'd2;
 
-  // OUTPUT SLOT
-  // One word a cycle, in this order: the tail of an ended pattern, its
-  // markers, then data of the next pattern.
-  logic emit_residue;
   logic emit_combined;
   logic flush_end;
   logic flush_idle;
   logic flush_word;
-  logic send_marker;
-  logic normal_slot;
   logic word_out;
+  logic shift_down;
 
-  assign emit_residue = room & ~residue_short & (end_flush | ~marker_pending);
-  assign flush_end = room & end_flush & residue_short;
-  assign send_marker = room & ~end_flush & marker_pending;
-  assign normal_slot = room & ~end_flush & ~marker_pending & residue_short;
   assign emit_combined = normal_slot & accept & combined_full;
-  assign flush_idle = normal_slot & ~frag_valid & idle_cycles[1] & (residue_length != 6'd0);
+  assign flush_end = slot_word & (end_slots == 2'd1) & (flush_at != 4'd0);
+  assign flush_idle = normal_slot & ~frag_valid & idle_cycles[1] & (append_at != 4'd0);
   assign flush_word = flush_end | flush_idle;
-  assign word_out = emit_residue | emit_combined | flush_word | send_marker;
+  assign word_out = slot_word | emit_combined | flush_idle | send_marker;
+  assign shift_down = slot_word | flush_idle;
+
+  assign residue_base = shift_down ? {60'd0, residue[179:60]} : residue;
+  assign residue_flags_base = shift_down ? {15'd0, residue_flags[44:15]} : residue_flags;
+  assign combined = residue_base | (placed_data & {180{accept}});
+  assign combined_flags = residue_flags_base | (placed_flags & {45{accept}});
 
   // RESIDUE UPDATE
   logic         residue_load;
-  logic         take_low;
-  logic         take_high;
-  logic [143:0] residue_next;
-  logic [35:0]  residue_flags_next;
-  logic [5:0]   length_next;
+  logic [179:0] residue_next;
+  logic [44:0]  residue_flags_next;
+  logic [1:0]   slots_next;
   logic [3:0]   append_next;
-  logic         spill_length;
-  logic         length_empty;
-  logic         end_flush_next;
+  logic [1:0]   end_slots_next;
+  logic [3:0]   flush_at_next;
   logic         residue_clock;
 
-  assign residue_load = clear | accept | emit_residue | flush_word;
-  assign take_low = ~clear & accept & ~emit_combined;
-  assign take_high = ~clear & emit_combined;
+  assign residue_load = clear | accept | shift_down;
 
-  // With a fragment taken beside an emitted word, the first and last terms
-  // both hold the upper residue, so they may overlap.
-  assign residue_next = ({144{take_low}} & combined)
-                      | ({144{take_high}} & {60'd0, combined[143:60]})
-                      | ({144{~clear & emit_residue}} & {60'd0, residue[143:60]});
-  assign residue_flags_next = ({36{take_low}} & combined_flags)
-                            | ({36{take_high}} & {15'd0, combined_flags[35:15]})
-                            | ({36{~clear & emit_residue}} & {15'd0, residue_flags[35:15]});
-
-  // Append position, spill and empty are formed beside each length, not from
-  // length_next, to keep them off the length path. A spilling residue
-  // appends at length_next - 15, which is + 1 in four bits.
   always_comb begin
-    length_next = residue_length;
-    append_next = append_at;
-    spill_length = residue_spill;
-    length_empty = residue_length == 6'd0;
-    if (emit_combined) begin
-      length_next = combined_length - 6'd15;
-      append_next = combined_over ? append_plus_two : append_plus_one;
-      spill_length = combined_over;
-      length_empty = frag_length == {1'b0, ~append_at};
-    end else if (accept) begin
-      length_next = combined_length;
-      append_next = combined_full ? append_plus_one : combined_length[3:0];
-      spill_length = combined_full & ~combined_over;
-      length_empty = (append_at == 4'd0) & (frag_length == 5'd0);
-    end else if (emit_residue) begin
-      length_next = residue_length - 6'd15;
-      append_next = residue_length[3:0] + (residue_length >= 6'd30 ? 4'd2 : 4'd1);
-      spill_length = residue_length >= 6'd30;
-      length_empty = residue_length == 6'd15;
-    end else if (flush_word) begin
-      length_next = 6'd0;
-      append_next = 4'd0;
-      spill_length = 1'b0;
-      length_empty = 1'b1;
+    if (clear) begin
+      residue_next = 180'd0;
+      residue_flags_next = 45'd0;
+    end else if (emit_combined) begin
+      residue_next = {60'd0, combined[179:60]};
+      residue_flags_next = {15'd0, combined_flags[44:15]};
+    end else begin
+      residue_next = combined;
+      residue_flags_next = combined_flags;
     end
   end
 
+  // A combined word that leaves at once is never counted as a slot.
   always_comb begin
-    end_flush_next = end_flush;
+    slots_next = base_slot;
+    append_next = flush_idle ? 4'd0 : append_at;
+    if (accept) begin
+      if (combined_over) begin
+        slots_next = base_slot + 2'd2 - 2'(emit_combined);
+        append_next = append_plus_two;
+      end else if (combined_full) begin
+        slots_next = base_slot + 2'd1 - 2'(emit_combined);
+        append_next = append_plus_one;
+      end else begin
+        append_next = append_at + frag_length[3:0];
+      end
+    end
+  end
+
+  // An end pads its tail to a whole slot.
+  always_comb begin
+    end_slots_next = end_slots - 2'(slot_word & ending);
+    flush_at_next = flush_at;
     if (accept & frag_end) begin
-      end_flush_next = ~length_empty;
-    end else if (flush_end) begin
-      end_flush_next = 1'b0;
-    end else if (emit_residue) begin
-      end_flush_next = end_flush & ~length_empty;
+      end_slots_next = slots_next + 2'(append_next != 4'd0);
+      flush_at_next = append_next;
     end
   end
 
@@ -192,17 +217,23 @@ module fbc_ch_packer (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      residue_length <= 6'd0;
+      slots <= 2'd0;
       residue_short <= 1'b1;
-      residue_spill <= 1'b0;
       append_at <= 4'd0;
-      end_flush <= 1'b0;
+      end_slots <= 2'd0;
+      flush_at <= 4'd0;
+    end else if (accept & frag_end) begin
+      slots <= end_slots_next;
+      residue_short <= end_slots_next == 2'd0;
+      append_at <= 4'd0;
+      end_slots <= end_slots_next;
+      flush_at <= flush_at_next;
     end else begin
-      residue_length <= length_next;
-      residue_short <= length_next < 6'd15;
-      residue_spill <= spill_length & ~end_flush_next;
-      append_at <= end_flush_next ? 4'd0 : append_next;
-      end_flush <= end_flush_next;
+      slots <= slots_next;
+      residue_short <= slots_next == 2'd0;
+      append_at <= append_next;
+      end_slots <= end_slots_next;
+      flush_at <= flush_at_next;
     end
   end
 
@@ -250,7 +281,7 @@ module fbc_ch_packer (
   always_comb begin
     terminator = 60'd0;
     for (int k = 0; k < 15; k++) begin
-      terminator[4 * k] = flush_word & (residue_length == 6'(k));
+      terminator[4 * k] = flush_word & ((flush_end ? flush_at : append_at) == 4'(k));
     end
   end
 

@@ -45,6 +45,7 @@ input_ns = [0.0, 0.4]
 name = ["drn_data*", "drn_valid"]
 modes = ["func"]
 output_ns = [0.0, 0.36]
+against = "pin"
 
 [[timing.port]]
 name = ["drn_ready"]
