@@ -669,8 +669,9 @@ Channel
        none aims at it
    * - a pattern end and the end markers of the previous pattern in the packer
      - The tail of the ended pattern, its end markers and then the next pattern's words leave in
-       this order. A fragment of the next pattern is appended meanwhile. Its end waits while
-       markers of the previous end are still owed, except that it may be taken as the last
+       this order. The tail is padded to a whole word, and fragments of the next pattern are
+       appended above it meanwhile, so the encoder loses no cycle. The next end waits while words
+       or markers of the previous end are still owed, except that it may be taken as the last
        marker leaves.
      - ``workload``: ``phase_sparse`` (patterns back to back); ``review_r3``
    * - the idle flush and a fragment arriving

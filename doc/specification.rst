@@ -136,19 +136,24 @@ point the decoder loses the vector positions of later windows in the pattern.
 Packing and flush
 -----------------
 
-The packer keeps a residue of r bits, a multiple of 4. A fragment of f bits is appended at bit r.
-When r + f reaches 60 the packer writes the low 60 bits as a data word (kind 0) and keeps the
-rest. It accepts a fragment when r is below 60, or when r is below 120 and the low 60 bits leave
-as a word in the same cycle, and only while fewer than four of its words are on their way to the
-FIFO (word register, fail count stage and a 4-entry output queue). The output queue can therefore
-always take a word, and the packer keeps one word per cycle without a ready from the FIFO.
+The packer keeps a residue of r bits, a multiple of 4, in three 60-bit slots. A fragment of f
+bits is appended at bit r. When the residue holds no whole slot and r + f reaches 60, the packer
+writes the low 60 bits as a data word (kind 0) in the same cycle and keeps the rest. Otherwise a
+whole slot leaves as a word in each cycle in which the output is free. The packer accepts a
+fragment when r + f is at most 180, less 60 when a slot leaves in the same cycle, and only while
+fewer than four of its words are on their way to the FIFO (word register, fail count stage and a
+4-entry output queue). The output queue can therefore always take a word, and the packer keeps one
+word per cycle without a ready from the FIFO.
 
 A partial word is flushed as kind 1: the residue bits, a single 1 at bit r, then zeros. The
 decoder recovers the stream bits by dropping the highest set bit and everything above it. With
 r > 0 the packer writes the flush in the third consecutive cycle in which it accepts no fragment.
-A pattern's end arrives with its last fragment, and the packer then writes the flush (if r > 0)
-and the end markers before any word of the next pattern. It already appends the next pattern's
-fragments to the emptied residue meanwhile, so the residue can briefly hold more than 60 bits.
+
+A pattern's end arrives with its last fragment. The packer pads the pattern's tail to a whole slot,
+and the tail leaves as data words, the last of them as a flush if the tail does not end on a word
+boundary. The end markers follow, before any word of the next pattern. The next pattern's fragments
+are appended in the slots above the tail meanwhile, so a pattern end costs the encoder no cycle. A
+further end waits until the previous end's tail has left and at most its last marker is owed.
 
 Words on the link
 -----------------
@@ -699,8 +704,10 @@ Sizes
 
 The outline follows from the utilization targets. A partition's core is its cell area after the
 scan flop swap over 0.52. The top's own area, which is the die core less the four partition
-footprints, holds the top's cells and the SRAMs at 0.54. The flow works both outlines out again
-from the cell areas of every run. Core widths are multiples of 0.432 um (whole sites and whole M3
+footprints, holds the top's cells and the SRAMs at 0.54. The partition's outline is fixed at the
+one of RTL freeze (61.776 × 123.390 um), so that a change after freeze moves neither the partition
+nor the top's floorplan, and its utilization may then drift inside the floorplan check's band. The
+flow works the top's outline out again from the cell areas of every run. Core widths are multiples of 0.432 um (whole sites and whole M3
 and M5 tracks), core heights are whole rows of 0.270 um, and each die adds 1.08 um around its core.
 
 The top's core height is the column of the south strip, a partition, the band gap and the SRAM
@@ -826,8 +833,8 @@ for the area is only 0.864 um above the partition row. The top therefore starts 
 the partition's cell area stays between about 3,741 and 3,761 um² (−0.46% to +0.06%) and the top's
 own cell area falls by no more than about 100 um². Outside that window the partition row sets the
 width again, or the core grows by a height step, and within 1.5% of the present partition area the
-top starts as low as 52.6%. The partition's aspect must then be worked out again from the new cell
-areas.
+top starts as low as 52.6%. For that reason the partition's outline has been held fixed since RTL
+freeze.
 
 Placement
 ---------
