@@ -9,9 +9,12 @@ foreach index {0 1 2 3} {
 }
 
 # DRAIN
+# The memory controller's 360 ps on drn_data and drn_valid counts from the
+# clk_core edge at the die pin, so these outputs take the ideal edge and no
+# reference pin.
+set_output_delay -clock clk_core -max 360 [get_ports {drn_data* drn_valid}]
+set_output_delay -clock clk_core -min 0 [get_ports {drn_data* drn_valid}]
 set core_arrival [at_mean_arrival clk_core]
-set_output_delay {*}$core_arrival -max 360 [get_ports {drn_data* drn_valid}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {drn_data* drn_valid}]
 set_input_delay {*}$core_arrival -max 360 [get_ports drn_ready]
 set_input_delay {*}$core_arrival -min 0 [get_ports drn_ready]
 
