@@ -16,7 +16,7 @@ pattern directory, the drain and the register block.
      - Enters at
      - Domain
    * - ``clk_vec0`` to ``clk_vec3`` (``clk_vec`` in the partition)
-     - 1.000 ns
+     - 1.000 ns or longer
      - south pin under each partition
      - capture, window store, encoder, packer, counters, FIFO write side, channel registers
    * - ``clk_core``
@@ -35,6 +35,10 @@ pattern directory, the drain and the register block.
 The clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30 ps,
 24 ps, 300 ps and 120 ps) and hold uncertainty is 10 ps, in both modes. Derates are 5% early and
 late on cells and nets, and 10% on the SRAMs, which have a typical view only.
+
+Function holds while ``clk_core``'s period is at most 1.13 ns, the limit that the park of the FIFO
+flush handshake sets (section FIFO flush handshake). Rates and latencies are given at 1.000 ns for
+``clk_vec`` and 0.800 ns for ``clk_core``.
 
 Data flow
 =========
@@ -219,7 +223,8 @@ Log words
    * - Bits
      - Field
    * - [10:0]
-     - start address of the pattern's first word
+     - start address of the pattern's first word; for a pattern without words, the address that its
+       first word would have taken
    * - [23:11]
      - word count, the cap tag included
    * - [27:24]
@@ -283,8 +288,9 @@ bit 59 = 0) sets ``ended[i]``, ORs its bit 0 into ``overflow[i]`` and its bit 1 
 order-lost flag, and uses a grant slot. End markers of disabled channels are used in the same way.
 
 When ``ended`` = 4'hF the pattern closes. The merge writes one cap tag if any word was suppressed,
-then the directory entry, increments the pattern number and applies the cap and the enables
-written since the last close. While the merge is not armed, cap and enable writes apply at once.
+then the directory entry and increments the pattern number. Cap and enable writes are applied at
+the next pattern close, or as soon as the merge is not armed (DISARMED or ARMING), also after a
+disarm that closes nothing.
 The close waits while any of these holds:
 
 - the fill page holds 256 entries, whatever the drain page holds,
@@ -471,14 +477,19 @@ Measured figures
      - Definition
      - Target
    * - ``sparse_vector_rate``
-     - vectors logged per vector cycle on the slowest channel, sustained sparse workload on four
-       channels, no drops
+     - vectors logged per vector cycle on the slowest channel, no drops, with back-to-back patterns
+       of 140 to 260 vectors on all four channels and about 12% of vectors failing on one or two
+       pins
      - 1.0
    * - ``dense_word_rate``
      - log words written per ``clk_core`` cycle over about 512 cycles starting 64 cycles after the
        first write of a dense pattern on four channels, the log memory empty at the pattern's
        start, cap at 4,095, ``drn_ready`` held high
      - 2.0
+
+``sparse_vector_rate`` stays at 1.0 for back-to-back patterns of four vectors or more on all four
+channels, with up to 30% of vectors failing on one or two pins. One-vector patterns back to back
+cannot be sustained.
 
 The testbench takes ``dense_word_rate`` at the ports. It writes ``SNAPSHOT`` near cycle 64 and
 again about 512 cycles later, reads ``PERF_WORDS`` and ``PERF_CYCLES`` after each, and divides the
@@ -586,9 +597,12 @@ reset and on every ``RESTART``. Three flags cross between the sides, each throug
 ``fbc_sync``: ``hold_vec`` from the vector side, and ``hold_core`` and ``ack_core`` from the core
 side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 
-1. The vector side sets ``hold_vec`` at the first ``clk_vec`` edge after its reset, or at the end
-   of the ``RESTART`` pulse, and stops writing. ``STATUS`` bit 2 falls at the first edge of the
-   reset or with ``hold_vec``.
+1. The vector side sets ``hold_vec`` at the end of the ``RESTART`` pulse and stops writing. After
+   ``rst_vecN_n`` it raises ``hold_vec`` only once the park has ended (seven ``clk_vec`` edges
+   after the release) and ``ack_core`` reads low. Until the core side sees ``hold_vec``, it goes on
+   sending the words written before the reset, and these reach the merge ahead of the restart
+   marker as words of the cut pattern. ``STATUS`` bit 2 falls at the first edge of the reset or
+   with ``hold_vec``.
 2. The core side sees ``hold_vec``, stops reading, clears its read pointer (binary and Gray) and
    sets ``ack_core``.
 3. The vector side sees ``ack_core`` and clears its write pointer.
@@ -614,8 +628,7 @@ Every request is a level that stays until a round has served it. A reset, ``REST
 a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
 release the new one. A vector reset parks the vector side in that waiting state with the request
 held, whatever its state, so that four-state simulation leaves no flag unknown. The park lasts seven
-``clk_vec`` edges beyond the reset, longer than the round trip of an acknowledge (two core edges of
-synchronizer, the ``ack_core`` flop and two vector edges, with a late capture on each side). A
+``clk_vec`` edges beyond the reset, longer than the round trip of an acknowledge (below). A
 reset can cut a hold short, and the waiting branch must see an acknowledge raised for that hold
 before it raises a new one. While parked or waiting so, the vector side clears its write pointer on
 a high ``ack_core``. The core side holds then, because its acknowledge falls only once it reads the
@@ -626,11 +639,28 @@ that cleared the write pointer could otherwise show the read side an empty FIFO 
 hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
 reset. The credit counter is reset to 4 by ``rst_core_n`` only.
 
+The park sets the limit on ``clk_core``'s period. The hold falls at the first edge of the reset,
+and after two edges of reset and seven of park the waiting branch first acts at the ninth edge
+after that one, on the synchronized ``ack_core`` taken at the eighth, 8.0 ns after the cut at a
+``clk_vec`` period of 1.000 ns. We take the round trip of the acknowledge with a late capture on
+each side and the crossing's path bound of 0.8 ns, for a ``clk_core`` period T:
+
+- core side, 0.8 ns + 3T. The fall of ``hold_vec`` reaches the first synchronizer stage, the next
+  core edge still takes the old high value, and the second stage and the ``ack_core`` flop take
+  one edge each.
+- vector side, 0.8 + 3.0 ns. The rise of ``ack_core`` reaches the first stage, the next vector
+  edge misses it, the edge after takes it, and the second stage follows one edge later.
+
+The acknowledge is back in time while 1.6 + 3T + 3.0 ≤ 8.0 ns, that is for T up to 1.13 ns. At
+0.800 ns the round trip takes 7.0 ns. A longer ``clk_vec`` period adds more to the park than to the
+round trip.
+
 After a vector reset of the minimum length the core side reads the restart marker about 22.5 ns
 after the release (20.6 to 24.9 ns), after a core reset about 16.7 ns and after ``RESTART`` about
 14.4 ns. In the randomized simulation of ``fbc_ch_fifo`` (resets and ``RESTART`` pulses in bursts
 at random phases of the handshake, synchronizers with a late capture or a third stage) the marker
-was read at most 27.7 ns after the last release, and the FIFO ran again within 24.1 ns.
+was read at most 27.7 ns after the last release, and the FIFO ran again within 24.1 ns. These are
+observations, not bounds, and software waits for ``STATUS`` bit 2.
 
 Minimum reset lengths
 ---------------------
@@ -1110,7 +1140,10 @@ delays are 0 ns.
 
 - ``fv_*``. The top gives 0.40 ns at its pin. Its port buffer in the strip (about 30 ps) and the
   4.05 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
-  0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register.
+  0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register. At the top the
+  ``fvN_*`` budgets count from the clock edge at the die pin, because their registers sit in the
+  partitions. The front end holds them to that edge only, and the top's hold repair covers the
+  partitions' insertion.
 - ``lw_word``, ``lw_fails``, ``lw_valid`` and ``lw_credit``. One ``clk_core`` cycle, less the
   24 ps of uncertainty, is 776 ps from flop to flop. The top gets 500 ps because its part holds
   the route of up to 100 um between the channel 0 or 3 pins and the channel buffers, the setup of
