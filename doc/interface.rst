@@ -10,8 +10,9 @@ on its north edge, the log-word link into ``clk_core`` and the configuration lin
 ``clk_ctl``.
 
 Word formats, reset lengths and the arm sequence are given in Siracusa-FBC Specification, sections
-Formats, Resets and Arming. Budgets count from the mean clock arrival at the port registers, and
-their derivation is in Siracusa-FBC Specification, section Port budgets. Minimum delays are 0 ns
+Formats, Resets and Arming. Budgets count from the mean clock arrival at the port registers,
+except the top's ``fvN_*`` budgets, which count from the clock edge at the die pin. Their
+derivation is in Siracusa-FBC Specification, section Port budgets. Minimum delays are 0 ns
 everywhere. External drivers are ``BUFx4f_ASAP7_75t_R`` with a 4 fF load.
 
 Top ports
@@ -438,14 +439,14 @@ Every top register except ``ID`` lives in ``clk_core`` and takes its reset value
      - ``CAP``
      - RW
      - 0x0000_0FFF
-     - [11:0] data words kept per pattern, applied at the next pattern close, or at once while
-       the merge is not armed
+     - [11:0] data words kept per pattern, applied at the next pattern close, or as soon as the
+       merge is not armed (DISARMED or ARMING), also after a disarm that closes nothing
    * - 0x003
      - ``ENABLE``
      - RW
      - 0x0000_000F
-     - [3:0] channel enables as written, applied at the next pattern close, or at once while
-       the merge is not armed
+     - [3:0] channel enables as written, applied at the next pattern close, or as soon as the
+       merge is not armed (DISARMED or ARMING), also after a disarm that closes nothing
    * - 0x004
      - ``STATUS``
      - RO
@@ -641,9 +642,10 @@ Channel
        ``reg_ack``)
    * - ``RESTART`` and vectors of the open pattern
      - ``RESTART`` acts at the first ``clk_vec`` edge after the channel raises ``cfg_ack`` for the
-       write. Every vector of the open pattern taken before that edge is counted, whether or not
-       its words reach the log. The vector in the port register at that edge is neither counted
-       nor logged, and vectors are counted and logged again from the next ``fv_pstart``.
+       write. Every vector of the open pattern taken two or more edges before that edge is counted,
+       whether or not its words reach the log. The vector taken at the edge before, which is in
+       the port register at that edge, is neither counted nor logged. From the vector taken at
+       that edge on, vectors are counted and logged again from the next ``fv_pstart``.
      - none checks the counters across a ``RESTART``
    * - ``RESTART`` and ``CLEAR_COUNTERS`` in one ``CONTROL`` write
      - Both act in the same ``clk_vec`` cycle.
@@ -715,8 +717,9 @@ Merge
    * - an ``ENABLE`` write and an open pattern
      - The write applies at the first close after the core performs it, and the open pattern
        finishes with the old enables. A close in the same ``clk_core`` cycle as the write still
-       takes the old value, and the new one applies at the close after it. While the merge is not
-       armed it applies at once. ``ENABLE`` reads back the written value at once, and
+       takes the old value, and the new one applies at the close after it. If no close comes
+       first, it applies as soon as the merge is not armed (DISARMED or ARMING), also after a
+       disarm that closes nothing. ``ENABLE`` reads back the written value at once, and
        ``STATUS[3:0]`` shows the enables in effect.
      - ``registers``: ``phase_enable_toggle``; ``random``
    * - a ``CAP`` write and an open pattern
