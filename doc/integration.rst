@@ -48,9 +48,16 @@ settings from the flow scripts named with them.
      - ``make -j2 signoff NUM_THREADS=8`` in a clean checkout, then ``signoff run --record`` and
        ``signoff run --release`` at both levels
      - dbc01ea (flow and design), 7f82772 (the top's committed hand-off views)
+   * - clean rebuild
+     - Clean rebuild of release 1.0 on another machine
+     - ``make -j2 signoff NUM_THREADS=8`` in a clean checkout
+     - 4a4494c (the design and flow of dbc01ea)
 
-Both levels are signed off in the fresh clone, and the committed hand-off views of both are
-those that it rebuilt.
+Release 1.0 is not signed off. It is the design and flow of the fresh clone, in which ``signoff``
+passes both levels and the committed hand-off views of both are those that it rebuilt. The
+project's own checks there miss the ``clk_core`` skew and flat hold (section Known limits) and the
+top's hold-buffer share (9.25% against 8%). The clean rebuild ended ``SIGNOFF FAIL fbc_top``
+(``rebuilt``, ``record``).
 
 Deliverables
 ============
@@ -305,13 +312,17 @@ built the reference is the ideal clock. The registers of one port interface must
 30 ps of their mean arrival, and sign-off checks that spread. The budgets themselves are in Siracusa-FBC Interface, sections Top ports and
 Partition ports.
 
+At the top the ``fvN_*`` budgets count from the clock edge at the die pin, because their registers
+sit in the partitions. The front end holds them to that edge only, and the top's hold repair covers
+the partitions' insertion.
+
 For the chip this means the following.
 
 - A source that launches on the clock at our pin sees our capture edge later by the insertion
-  delay of our port registers. Setup gains that delay, and hold loses it. The minimum delays of
-  0 ns count from the register arrival, so the front end must hold ``fvN_*`` and the memory
-  controller must hold ``drn_ready`` for that insertion past the edge at our pin. The chip's
-  timing should check these holds with the insertion figures below.
+  delay of our port registers. Setup gains that delay, and hold loses it. The minimum delay of
+  0 ns counts from the register arrival, so the memory controller must hold ``drn_ready`` for that
+  insertion past the edge at our pin. The chip's timing should check this hold with the insertion
+  figures below.
 - The drain output is held against the die pin as well. The memory controller's 0.36 ns counts
   from ``clk_core`` at our pin, so ``drn_data`` and ``drn_valid`` must leave their registers
   within 800 − 360 − 24 = 416 ps of that edge. The specification gives 116 ps to clock to output
@@ -704,7 +715,7 @@ following.
   32 ns bound end to end at the drain port only.
 - Arming assumes that the tester sends no pattern start between the ``CONTROL`` write and its
   acknowledge (Siracusa-FBC Interface, section Concurrent requests).
-- Every port budget counts from the mean ``clk_core``, ``clk_vecN`` or ``clk_ctl`` arrival at the
+- Every port budget but ``fvN_*`` counts from the mean ``clk_core`` or ``clk_ctl`` arrival at the
   top's registers, as the sign-off timing does, with minimum input and output delays of 0 ns.
   The drain outputs are held in addition against the clock edge at the die pin. ``drn_ready``
   is not: against the die pin its capturing register, clocked about 175 ps after the pin at FF,
