@@ -17,12 +17,12 @@ Figures come from the fresh-clone run of commit dbc01ea (`runs/fresh_clone_relea
 clone of main with an empty build folder, taken through `make -j2 signoff` on eight threads.
 The clone was made at commit 7e37e8b and brought to dbc01ea once the partition's hand-off views
 were built, before any stage of the top ran; the two commits differ only in the top's
-global-route stage, so the content stamps kept the partition's stages. Both levels are signed
-off from it: `SIGNOFF PASS fbc_channel` and `SIGNOFF PASS fbc_top`.
+global-route stage, so the content stamps kept the partition's stages. `signoff` passes both
+levels on it: `SIGNOFF PASS fbc_channel` and `SIGNOFF PASS fbc_top`.
 
 | Target (specification) | Partition `fbc_channel` | Top `fbc_top` | Run |
 |---|---|---|---|
-| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 | same bench | bench `+test=workload` |
+| Sustained sparse workload: 1 vector per clk_vec per channel | `sparse_vector_rate` 1.0 on back-to-back patterns of 140 to 260 vectors on all four channels, about 12% of vectors failing on one or two pins | same bench | bench `+test=workload` |
 | Dense workload: 2 log words per core cycle | `dense_word_rate` 2.0 | same bench | bench `+test=workload` |
 | About 24,000 and 16,000 cells | 22,694 synthesized (`FIFO_DEPTH` 32) | 15,813 synthesized, besides SRAMs and partitions | sign-off `size` |
 | Starting utilization 52% and 54% | 52.5%, core 59.616 x 121.230 um (59.5% routed) | 54% of the top's own area at the start, 60.0% routed | floorplan reports, own utilization check |
@@ -126,7 +126,7 @@ Closed:
   randomized simulation (`make fifo`, `runs/fifo_reset.rst`).
 - `make signoff` from a clean checkout builds both levels to GDS, with hand-off views, and runs
   `signoff` and every own check (`runs/fresh_clone_release.rst`).
-- Both levels are signed off from the fresh clone of commit dbc01ea: `SIGNOFF PASS fbc_channel`
+- `signoff` passes both levels on the fresh clone of commit dbc01ea: `SIGNOFF PASS fbc_channel`
   and `SIGNOFF PASS fbc_top`. Each level's rebuilt hand-off views equal the committed ones
   (`handoff/`, sign-off's `rebuilt`): the partition's abstract, Liberty views, SDCs and hold
   report, the top's SDCs and hold report, and the checksums of both levels' GDS, netlists and
@@ -144,6 +144,9 @@ Closed:
 
 Open:
 
+- Release 1.0 is not signed off. On its build the project's own checks miss the clk_core skew,
+  flat hold and the top's hold-buffer share, and its clean rebuild ended `SIGNOFF FAIL fbc_top`
+  (each with its figures below).
 - Release 1.0 does not rebuild the same. A clean rebuild of commit 4a4494c on another machine
   (empty build folder, `make -j2 signoff NUM_THREADS=8`, 285 minutes; `runs/rebuild_4a4494c.rst`)
   gave `SIGNOFF PASS fbc_channel: 29 passed`, with the partition's views equal to the committed
@@ -221,8 +224,8 @@ Known weaknesses:
   understood.
 - Arming assumes the tester sends no pattern start between the CONTROL write and its
   acknowledge; the hardware cannot detect a channel that starts one pattern apart.
-- `drn_ready` is timed from the mean clock arrival, like every input, and not against the die pin
-  as the drain outputs are (review finding C3, integration notes).
+- `drn_ready` is timed from the mean clock arrival, like every input but `fvN_*`, and not against
+  the die pin as the drain outputs are (review finding C3, integration notes).
 - The bench holds a cap tag's suppressed word count only to a lower bound, and its fail sum
   exactly only when no channel of the pattern overflowed.
 
@@ -245,7 +248,7 @@ The project needs the tools of an ASAP7 open-source flow on the PATH: Yosys (wit
 OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Z3, and KLayout, the OpenROAD flow
 scripts' ASAP7 platform in `$FLOW_HOME/platforms/asap7`, Python 3 with pytest, and `signoff`,
 the sign-off command that judges every level (`signoff help`). Only `SIGNOFF PASS` from
-`signoff` counts as signed off.
+`signoff` at every level and every own check passing, on one clean rebuild, count as signed off.
 
 | Command | What it does |
 |---|---|
