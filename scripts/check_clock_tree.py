@@ -13,6 +13,7 @@ TARGETS = {
     "clk_vec*": (350.0, 80.0),
 }
 JUDGED_CORNER = "slow"
+KEY = "clock_tree"
 
 # The drain output registers take clk_core at 300 ps at most with the late
 # derate (286 ps nominal), so that drn_data meets the memory controller's
@@ -55,12 +56,20 @@ def main():
               for pattern, (insertion, skew) in TARGETS.items()]
     lines.append(f"  {DRAIN_CLOCK} at the drain output registers: insertion at most {DRAIN_INSERTION:.0f} ps with the late derate")
     results = []
+    misses = []
     failures = 0
+    complete = True
 
-    def result(ok, item, detail):
-        nonlocal failures
+    # A failure without a figure is an input that could not be judged. It
+    # keeps DONE off the report, so no pending row can pass it.
+    def result(ok, item, detail, miss=None):
+        nonlocal failures, complete
         results.append(f"{'PASS' if ok else 'FAIL'}  {item}: {detail}")
         failures += not ok
+        if not ok and miss:
+            misses.append(f"MISS {KEY} {' '.join(miss)}")
+        elif not ok:
+            complete = False
 
     sessions = []
     for folder in map(pathlib.Path, args.sessions):
@@ -120,7 +129,8 @@ def main():
             derated_latest = max(float(row[7]) for row in rows)
             result(float(latest[5]) <= insertion_limit, f"insertion {clock}",
                    f"{float(latest[5]):.1f} ps at {latest[3]} ({latest[1]}), limit {insertion_limit:.0f} ps; "
-                   f"derated {derated_latest:.1f} ps")
+                   f"derated {derated_latest:.1f} ps",
+                   (f"{clock}_insertion", f"{float(latest[5]):.1f}", "ps", f"<={insertion_limit:.0f}"))
             if not registers:
                 result(False, f"skew {clock}", "no register or latch sink")
                 continue
@@ -130,7 +140,8 @@ def main():
             result(skew <= skew_limit, f"skew {clock}",
                    f"{skew:.1f} ps over {len(registers)} registers and latches in {levels} "
                    f"{'level' if levels == 1 else 'levels'}, "
-                   f"limit {skew_limit:.0f} ps; derated {derated_skew:.1f} ps")
+                   f"limit {skew_limit:.0f} ps; derated {derated_skew:.1f} ps",
+                   (f"{clock}_skew", f"{skew:.1f}", "ps", f"<={skew_limit:.0f}"))
 
     # DRAIN PORT BUDGET
     judged = [folder for session, folder in functional if session["corner"] == JUDGED_CORNER]
@@ -146,7 +157,8 @@ def main():
         derated_latest = max(float(row[7]) for row in drain)
         result(derated_latest <= DRAIN_INSERTION, f"drain budget {DRAIN_CLOCK}",
                f"derated {derated_latest:.1f} ps, limit {DRAIN_INSERTION:.0f} ps; nominal {float(latest[5]):.1f} ps "
-               f"at {latest[3]}, earliest {earliest:.1f} ps over {len(drain)} drain output registers")
+               f"at {latest[3]}, earliest {earliest:.1f} ps over {len(drain)} drain output registers",
+               ("drain_insertion", f"{derated_latest:.1f}", "ps", f"<={DRAIN_INSERTION:.0f}"))
 
     # CLOCK SLEW
     # Every sink of a limited clock must be among the pins read, which holds
@@ -180,11 +192,17 @@ def main():
             result(not over and not unread, f"clock slew {label} {clock}",
                    f"{len(over)} of {len(pins)} tree pins over {float(limit):.0f} ps, "
                    f"worst {worst[0]:.1f} ps at {worst[2]}; "
-                   f"{len(unread)} of {len(sinks.get(clock, set()))} sinks not read")
+                   f"{len(unread)} of {len(sinks.get(clock, set()))} sinks not read",
+                   None if unread else (f"slew_{session['mode']}_{session['corner']}_{clock}", f"{worst[0]:.1f}",
+                                        "ps", f"<={float(limit):g}"))
 
     lines += results
+    if misses:
+        lines += [""] + misses
     lines.append("")
     lines.append(f"clock tree: {'FAIL' if failures else 'PASS'} ({failures} failing items)")
+    if complete:
+        lines.append(f"DONE {KEY}")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.report).write_text(text)
     print(text, end="")

@@ -3,6 +3,8 @@ import csv
 import pathlib
 import sys
 
+KEY = "flat_timing"
+
 
 def read_table(path):
     with open(path, newline="") as handle:
@@ -16,12 +18,20 @@ def main():
     args = parser.parse_args()
 
     lines = []
+    misses = []
     failures = 0
+    complete = True
 
-    def result(ok, item, detail):
-        nonlocal failures
+    # A failure without a figure is a session or table that could not be
+    # judged. It keeps DONE off the report, so no pending row can pass it.
+    def result(ok, item, detail, miss=None):
+        nonlocal failures, complete
         lines.append(f"{'PASS' if ok else 'FAIL'}  {item}: {detail}")
         failures += not ok
+        if not ok and miss:
+            misses.append(f"MISS {KEY} {' '.join(miss)}")
+        elif not ok:
+            complete = False
 
     for folder in map(pathlib.Path, args.sessions):
         label = folder.name
@@ -30,6 +40,7 @@ def main():
             continue
         session = dict(read_table(folder / "session.tsv"))
         label = f"{session['mode']}/{session['corner']}"
+        tag = f"{session['mode']}_{session['corner']}"
 
         # TABLE
         groups = {}
@@ -57,13 +68,16 @@ def main():
         unannotated = read_table(folder / "unannotated.tsv")
         result(not unannotated, f"parasitics {label}",
                " ".join([f"{len(unannotated)} loaded drivers without parasitics"]
-                        + [row[0] for row in unannotated[:3]]))
+                        + [row[0] for row in unannotated[:3]]),
+               (f"parasitics_{tag}", str(len(unannotated)), "drivers", "<=0"))
         warnings = read_table(folder / "sdc_warnings.tsv")
         result(not warnings, f"sdc {label}",
-               " | ".join([f"{len(warnings)} warnings while reading the SDC"] + [row[0] for row in warnings[:2]]))
+               " | ".join([f"{len(warnings)} warnings while reading the SDC"] + [row[0] for row in warnings[:2]]),
+               (f"sdc_{tag}", str(len(warnings)), "warnings", "<=0"))
         setup_report = read_table(folder / "check_setup.tsv")
         result(not setup_report, f"constrained {label}",
-               "check_setup is clean" if not setup_report else " | ".join(row[0] for row in setup_report[:3]))
+               "check_setup is clean" if not setup_report else " | ".join(row[0] for row in setup_report[:3]),
+               (f"constrained_{tag}", str(len(setup_report)), "lines", "<=0"))
         if not groups:
             result(False, f"slack {label}", "no timed path")
 
@@ -78,7 +92,8 @@ def main():
         else:
             result(not inside, f"budgets {label}",
                    f"{len(inside)} of {len(references)} reference registers inside a partition: {listed}"
-                   if inside else f"port delays count from top registers: {listed}")
+                   if inside else f"port delays count from top registers: {listed}",
+                   (f"budgets_{tag}", str(len(inside)), "registers", "<=0"))
 
         # SLACK
         for group in sorted(groups):
@@ -88,10 +103,15 @@ def main():
                 worst, total, failing = groups[group][side]
                 result(worst >= 0, f"{side} {label} {group}",
                        f"WNS {worst:.1f} ps, TNS {total:.1f} ps, {failing} failing endpoints, "
-                       f"worst {paths[group, side]}")
+                       f"worst {paths[group, side]}",
+                       (f"{side}_{tag}_{group.replace(' ', '_')}", f"{worst:.1f}", "ps", ">=0"))
 
+    if misses:
+        lines += [""] + misses
     lines.append("")
     lines.append(f"flat timing: {'FAIL' if failures else 'PASS'} ({failures} failing items)")
+    if complete:
+        lines.append(f"DONE {KEY}")
     text = "\n".join(lines).lstrip("\n") + "\n"
     pathlib.Path(args.report).write_text(text)
     print(text, end="")

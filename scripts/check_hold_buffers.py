@@ -5,6 +5,7 @@ import pathlib
 import re
 import sys
 
+KEY = "hold_buffers"
 BUDGET = 0.08
 CLASSES = [
     ("crossing", "cross-domain fixes"),
@@ -137,7 +138,9 @@ def main():
 
     lines = []
     results = []
+    misses = []
     failures = 0
+    complete = True
     # Partition surveys, for the insertion that a view hides from the top
     partitions = {}
     for folder in map(pathlib.Path, args.levels):
@@ -147,12 +150,14 @@ def main():
         if not (folder / "level.tsv").exists() or not (folder / "fixes.tsv").exists():
             results.append(f"FAIL  hold buffers {folder.name}: no complete survey in {folder}")
             failures += 1
+            complete = False
             continue
         level = dict(read_table(folder / "level.tsv"))
         standard_area = float(level["standard_area"])
         if standard_area <= 0:
             results.append(f"FAIL  hold buffers {level['design']}: no standard cells in {level['odb']}")
             failures += 1
+            complete = False
             continue
         # Columns: instance, master, area, origin, class, start, end, launch
         # clocks, capture clocks, path clock, slack, crossing flag, boundary flag.
@@ -198,9 +203,16 @@ def main():
                        f"{100 * total_area / standard_area:.3f}% of the standard-cell area, "
                        f"at most {BUDGET * standard_area:.3f} um2 ({100 * BUDGET:.0f}%)")
         failures += not ok
+        if not ok:
+            misses.append(f"MISS {KEY} share_{level['design']} {100 * total_area / standard_area:.2f} % "
+                          f"<={100 * BUDGET:.0f}")
 
     lines += results
+    if misses:
+        lines += [""] + misses
     lines += ["", f"hold buffers: {'FAIL' if failures else 'PASS'} ({failures} failing items)"]
+    if complete:
+        lines.append(f"DONE {KEY}")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.report).write_text(text)
     print(text, end="")

@@ -4,6 +4,7 @@ import pathlib
 import re
 import sys
 
+KEY = "slvt"
 SLVT_LIMIT = 0.35
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\(", re.MULTILINE)
@@ -34,13 +35,16 @@ def main():
 
     lines = [f"{'level':<14} {'LVT':>8} {'RVT':>8} {'SLVT':>8} {'share':>7} {'physical':>9} {'macros':>7}"]
     results = []
+    misses = []
     failures = 0
+    complete = True
     for level in args.levels:
         name, _, path = level.partition("=")
         netlist = pathlib.Path(path)
         if not netlist.is_file():
             results.append(f"FAIL  SLVT {name}: {netlist} cannot be read")
             failures += 1
+            complete = False
             continue
         counts = count_cells(netlist)
         cells = counts["LVT"] + counts["RVT"] + counts["SLVT"]
@@ -52,10 +56,18 @@ def main():
         results.append(f"{'PASS' if ok else 'FAIL'}  SLVT {name}: {counts['SLVT']} of {cells} standard cells "
                        f"({100 * share:.2f}%), at most {allowed} ({100 * SLVT_LIMIT:.0f}%) in {netlist}")
         failures += not ok
+        if not ok and cells:
+            misses.append(f"MISS {KEY} share_{name} {100 * share:.2f} % <={100 * SLVT_LIMIT:.0f}")
+        elif not ok:
+            complete = False
 
     lines += ["", "Taps, fill and decap cells count as physical only, and neither they nor macros are cells here.", ""]
     lines += results
+    if misses:
+        lines += [""] + misses
     lines += ["", f"SLVT share: {'FAIL' if failures else 'PASS'} ({failures} failing items)"]
+    if complete:
+        lines.append(f"DONE {KEY}")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.report).write_text(text)
     print(text, end="")

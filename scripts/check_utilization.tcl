@@ -11,13 +11,29 @@ set lines [list \
   "check holds at placement. The final figures below grow with the clock tree and repair and have no" \
   "bar of their own, so they are reported, and only unreadable or inconsistent databases fail." ""]
 set failures 0
-proc result {ok item detail} {
+set misses {}
+set complete 1
+
+# A failure without a figure is a database that could not be judged. It
+# keeps DONE off the report, so no pending row can pass it.
+proc result {ok item detail {miss {}}} {
   lappend ::lines "[expr {$ok ? "PASS" : "FAIL"}]  $item: $detail"
   incr ::failures [expr {!$ok}]
+  if {!$ok && [llength $miss]} {
+    lappend ::misses "MISS utilization [join $miss]"
+  } elseif {!$ok} {
+    set ::complete 0
+  }
 }
 
 proc finish {} {
+  if {[llength $::misses]} {
+    lappend ::lines "" {*}$::misses
+  }
   lappend ::lines "" "utilization: [expr {$::failures ? "FAIL" : "PASS"}] ($::failures failing items)"
+  if {$::complete} {
+    lappend ::lines "DONE utilization"
+  }
   set channel [open $::env(CHECK_REPORT) w]
   puts $channel [join $::lines "\n"]
   close $channel
@@ -114,10 +130,13 @@ lappend lines "$partition ($::env(CHECK_PARTITION_ODB))" \
   [format "  utilization         %10.1f%%, starting figure %.0f%%" [expr {100 * $partition_utilization}] \
      [expr {100 * [dict get $starting partition]}]] ""
 result [expr {$partition_core > 0 && $partition_utilization > 0 && $partition_utilization <= 1}] \
-  "utilization $partition" [format "%.1f%% of %.1f um2 of core" [expr {100 * $partition_utilization}] $partition_core]
-result [expr {[dict get $counts macros] == 0}] "macros $partition" "[dict get $counts macros] blocks inside the partition"
+  "utilization $partition" [format "%.1f%% of %.1f um2 of core" [expr {100 * $partition_utilization}] $partition_core] \
+  [expr {$partition_utilization > 1 ? [list utilization_$partition [format %.1f [expr {100 * $partition_utilization}]] % <=100] : {}}]
+result [expr {[dict get $counts macros] == 0}] "macros $partition" "[dict get $counts macros] blocks inside the partition" \
+  [list macros_$partition [dict get $counts macros] blocks <=0]
 result [expr {[llength $stray] == 0}] "placement $partition" \
-  [string trim "[llength $stray] cells unplaced or outside the core [lrange $stray 0 2]"]
+  [string trim "[llength $stray] cells unplaced or outside the core [lrange $stray 0 2]"] \
+  [list placement_$partition [llength $stray] cells <=0]
 lappend lines ""
 
 # TOP
@@ -160,7 +179,8 @@ lappend lines "$top ($::env(CHECK_TOP_ODB))" \
 
 result [expr {[llength $footprints] > 0}] "partitions in $top" "[llength $footprints] instances of $partition"
 result [expr {[llength $mismatched] == 0}] "footprint" \
-  [string trim "[llength $mismatched] instances whose master differs in size from the die of $::env(CHECK_PARTITION_ODB) [lrange $mismatched 0 3]"]
+  [string trim "[llength $mismatched] instances whose master differs in size from the die of $::env(CHECK_PARTITION_ODB) [lrange $mismatched 0 3]"] \
+  [list footprint_$top [llength $mismatched] instances <=0]
 set clashes {}
 foreach inst $footprints {
   if {![inside [$inst getBBox] $core]} {
@@ -172,10 +192,13 @@ foreach inst $footprints {
     }
   }
 }
-result [expr {[llength $clashes] == 0}] "footprints in $top" [string trim "[llength $clashes] clashes [lrange $clashes 0 1]"]
+result [expr {[llength $clashes] == 0}] "footprints in $top" [string trim "[llength $clashes] clashes [lrange $clashes 0 1]"] \
+  [list clashes_$top [llength $clashes] clashes <=0]
 result [expr {$own_area > 0 && $top_utilization > 0 && $top_utilization <= 1}] "utilization $top" \
-  [format "%.1f%% of %.1f um2 of own area" [expr {100 * $top_utilization}] $own_area]
+  [format "%.1f%% of %.1f um2 of own area" [expr {100 * $top_utilization}] $own_area] \
+  [expr {$top_utilization > 1 ? [list utilization_$top [format %.1f [expr {100 * $top_utilization}]] % <=100] : {}}]
 result [expr {[llength $stray] == 0}] "placement $top" \
-  [string trim "[llength $stray] cells unplaced or outside the core [lrange $stray 0 2]"]
+  [string trim "[llength $stray] cells unplaced or outside the core [lrange $stray 0 2]"] \
+  [list placement_$top [llength $stray] cells <=0]
 
 finish

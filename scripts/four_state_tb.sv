@@ -217,6 +217,7 @@ module four_state_tb;
   realtime             first_unknown [CONTROLS];
   int                  unknown_count [CONTROLS];
   realtime             sram_address_unknown [SRAMS];
+  int                  sram_address_samples [SRAMS];
   int                  failures = 0;
   int                  samples = 0;
 
@@ -227,6 +228,7 @@ module four_state_tb;
     end
     for (int index = 0; index < SRAMS; index++) begin
       sram_address_unknown[index] = -1.0;
+      sram_address_samples[index] = 0;
     end
     #(CHECK_START);
     checking = 1'b1;
@@ -250,13 +252,35 @@ module four_state_tb;
           end
         end
         for (int index = 0; index < SRAMS; index++) begin
-          if (sram_ce[index] === 1'b1 && $isunknown(sram_addr[index]) && sram_address_unknown[index] < 0.0) begin
-            sram_address_unknown[index] = $realtime;
+          if (sram_ce[index] === 1'b1 && $isunknown(sram_addr[index])) begin
+            if (sram_address_samples[index] == 0) begin
+              sram_address_unknown[index] = $realtime;
+            end
+            sram_address_samples[index]++;
           end
         end
       end
     end
   end
+
+  // MISS LINES
+  // Names lose their spaces, dots and parentheses to make one word.
+  string miss_log [$];
+
+  function automatic string item_of(input string name);
+    string item;
+    byte   character;
+    item = "";
+    for (int index = 0; index < name.len(); index++) begin
+      character = name[index];
+      if (character == " " || character == ".") begin
+        item = {item, "_"};
+      end else if (character != "(" && character != ")") begin
+        item = {item, name.substr(index, index)};
+      end
+    end
+    return item;
+  endfunction
 
   // REGISTER ACCESSES
   localparam int ACK_TIMEOUT = 100;      // clk_ctl cycles, five times an arm
@@ -285,6 +309,7 @@ module four_state_tb;
     reg_req = 1'b0;
     if (reg_ack !== 1'b1) begin
       access_log.push_back($sformatf("FAIL  %s: no reg_ack within %0d clk_ctl cycles (reg_ack = %b)", name, ACK_TIMEOUT, reg_ack));
+      miss_log.push_back($sformatf("MISS four_state access_%s 1 failures <=0", item_of(name)));
       failures++;
       port_stuck = 1'b1;
       return;
@@ -295,10 +320,12 @@ module four_state_tb;
     end
     if (reg_ack !== 1'b0) begin
       access_log.push_back($sformatf("FAIL  %s: reg_ack stays %b after reg_req falls", name, reg_ack));
+      miss_log.push_back($sformatf("MISS four_state access_%s 1 failures <=0", item_of(name)));
       failures++;
       port_stuck = 1'b1;
     end else if (!write && read_data !== expected) begin
       access_log.push_back($sformatf("FAIL  %s: read %h, expected %h", name, read_data, expected));
+      miss_log.push_back($sformatf("MISS four_state access_%s 1 failures <=0", item_of(name)));
       failures++;
     end else begin
       access_log.push_back($sformatf("%-28s %s %h in %0d clk_ctl cycles", name, write ? "wrote" : "read ",
@@ -363,6 +390,8 @@ module four_state_tb;
       if (unknown_count[index] > 0) begin
         $fdisplay(report, "FAIL  %s is unknown from %0.2f ns (%0d samples)", control_name[index],
                   first_unknown[index], unknown_count[index]);
+        miss_log.push_back($sformatf("MISS four_state %s %0d samples <=0", item_of(control_name[index]),
+                                     unknown_count[index]));
         failures++;
       end
     end
@@ -370,10 +399,16 @@ module four_state_tb;
       if (sram_address_unknown[index] >= 0.0) begin
         $fdisplay(report, "FAIL  %s addr_in unknown while enabled at %0.2f ns", sram_name[index],
                   sram_address_unknown[index]);
+        miss_log.push_back($sformatf("MISS four_state %s_addr_in %0d samples <=0", item_of(sram_name[index]),
+                                     sram_address_samples[index]));
         failures++;
       end
     end
+    foreach (miss_log[index]) begin
+      $fdisplay(report, "%s", miss_log[index]);
+    end
     $fdisplay(report, "four_state: %s, %0d controls, %0d failures", failures == 0 ? "PASS" : "FAIL", CONTROLS, failures);
+    $fdisplay(report, "DONE four_state");
     $fclose(report);
     $finish;
   end

@@ -235,12 +235,15 @@ def main():
 
     rows = []
     failures = []
+    misses = []
+    level = trace_result["level"]
     shifts = trace_result["shifts"]
     recorded = len(next(iter(sent_all.values()), []))
     if not chains:
         failures.append("no scan_in ports")
     if recorded != shifts:
         failures.append(f"simulation recorded {recorded} of {shifts} shifts")
+    complete = not failures
     for chain in chains:
         number = chain["chain"]
         length = chain["flops"]
@@ -263,9 +266,15 @@ def main():
                     f"{'pass' if problem is None else 'FAIL'}" + (f"  {chain['through'][0]}" if chain.get("through") else ""))
         if problem:
             failures.append(f"chain {number}: {problem}")
+
+        # A chain that the trace finds broken or empty has every shift wrong.
+        if problem and complete:
+            wrong = pattern if chain["fault"] or length == 0 else compare(length, expected, received)
+            misses.append(f"MISS scan_shift {level}_chain{number} {wrong} shifts <=0")
     if trace_result["missing"]:
         names = ", ".join(trace_result["missing"][:3])
         failures.append(f"{len(trace_result['missing'])} of {trace_result['flops']} scan flops on no chain ({names})")
+        misses.append(f"MISS scan_shift {level}_unchained {len(trace_result['missing'])} flops <=0")
 
     lines = [f"level {trace_result['level']}, netlist {trace_result['netlist']}",
              f"{shifts} shifts, {trace_result['flops']} scan flops in the level's own netlist",
@@ -274,8 +283,14 @@ def main():
     lines += rows
     lines.append("")
     lines += [f"FAIL  {failure}" for failure in failures]
-    lines.append(f"scan_shift: {'FAIL' if failures else 'PASS'} {trace_result['level']}, "
-                 f"{count - len([row for row in rows if 'FAIL' in row])} of {count} chains deliver the pattern")
+    lines += misses
+
+    # The make rule prints DONE once every level's summary reads PASS or FAIL.
+    if complete:
+        lines.append(f"scan_shift: {'FAIL' if failures else 'PASS'} {level}, "
+                     f"{count - len([row for row in rows if 'FAIL' in row])} of {count} chains deliver the pattern")
+    else:
+        lines.append(f"scan_shift: INCOMPLETE {level}, {failures[0]}")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -68,12 +68,19 @@ scan_shift = { mkdir -p $(4) && rm -f $(4)/stream.txt \
   && { $(call scan_build_$(SCAN_SIMULATOR),$(1),$(2) $(3),$(4)) || echo "FAIL  simulation of $(1), see $(4)" ; } \
   && $(PYTHON) scripts/scan_shift.py check --json $(4)/chains.json --stream $(4)/stream.txt --report $(5); }
 
+# The check is done when both levels' reports end with a verdict.
+SCAN_REPORTS := $(SIM_DIR)/scan_shift_fbc_channel.txt $(SIM_DIR)/scan_shift_fbc_top.txt
+
 .PHONY: check-scan-shift test-check-scan-shift
 check-scan-shift: $(CHANNEL_NETLIST) $(TOP_NETLIST) $(MODELS_ICARUS) $(MODELS_VERILATOR)
+	rm -f $(SCAN_REPORTS)
 	status=0; \
 	$(call scan_shift,fbc_channel,$(CHANNEL_NETLIST),,$(SIM_DIR)/fbc_channel,$(SIM_DIR)/scan_shift_fbc_channel.txt) || status=1; \
 	$(call scan_shift,fbc_top,$(TOP_NETLIST),$(CHANNEL_NETLIST),$(SIM_DIR)/fbc_top,$(SIM_DIR)/scan_shift_fbc_top.txt) || status=1; \
-	exit $$status
+	for report in $(SCAN_REPORTS); do \
+	  tail -n 1 $$report 2>/dev/null | grep -qE "^scan_shift: (PASS|FAIL) " || exit 1; \
+	done; \
+	echo "DONE scan_shift"; exit $$status
 
 # The partition gets chain 1 cut and one flop of chain 3 with its scan
 # enable tied low. At the top, chains 17 and 18 swap the SI of one flop each.
