@@ -133,8 +133,10 @@ clock-breakdown:
 
 # SIGN-OFF
 # Both levels in the sign-off command, then the project's own checks, each
-# after its negative test. An own check that misses passes the run only
-# while its key stands in signoff/pending. The three parts can run side by
+# after its negative test. A failing own check passes the run as OPEN only
+# when scripts/pending_gate.py finds every MISS line of its log covered by a
+# row of signoff/pending with the same key and item and a figure at least as
+# bad, and its log holds DONE. The three parts can run side by
 # side (make -j3 signoff): the partition's run needs only the partition,
 # and the top's needs the partition's verdict. SIGNOFF_FLAGS passes --record
 # or --release to both levels' runs.
@@ -166,18 +168,19 @@ signoff-fbc_top: handoff power-sources signoff-fbc_channel
 
 signoff-own: handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	@for check in $(OWN_CHECKS); do \
-	  key=$$(echo $$check | tr - _); log=$(SIGNOFF_OUT)/$$check.log; \
-	  if ! $(MAKE) --no-print-directory test-check-$$check > $(SIGNOFF_OUT)/test-$$check.log 2>&1; then \
-	    echo "FAIL  $$check: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-$$check.log)"; \
-	  elif $(MAKE) --no-print-directory check-$$check > $$log 2>&1; then \
-	    echo "PASS  $$check"; \
-	  elif grep -q "^$$key " signoff/pending; then \
-	    echo "OPEN  $$check: missed, listed in signoff/pending ($$log)"; \
-	  else \
-	    echo "FAIL  $$check ($$log)"; \
-	  fi; \
-	done | tee $(SIGNOFF_OUT)/own.txt; \
+	@{ $(MAKE) --no-print-directory test-pending-gate > $(SIGNOFF_OUT)/test-pending-gate.log 2>&1 \
+	    || echo "FAIL  pending gate: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-pending-gate.log)"; \
+	  for check in $(OWN_CHECKS); do \
+	    log=$(SIGNOFF_OUT)/$$check.log; \
+	    if ! $(MAKE) --no-print-directory test-check-$$check > $(SIGNOFF_OUT)/test-$$check.log 2>&1; then \
+	      echo "FAIL  $$check: its negative test did not reject the bad input ($(SIGNOFF_OUT)/test-$$check.log)"; \
+	      continue; \
+	    fi; \
+	    $(MAKE) --no-print-directory check-$$check > $$log 2>&1; status=$$?; \
+	    verdict=$$($(PYTHON) scripts/pending_gate.py judge --pending signoff/pending --check $$check --status $$status $$log 2>&1); \
+	    echo "$$verdict"; \
+	    case "$$verdict" in PASS*|OPEN*|FAIL*) ;; *) echo "FAIL  $$check: no verdict from scripts/pending_gate.py";; esac; \
+	  done; } | tee $(SIGNOFF_OUT)/own.txt; \
 	! grep -q "^FAIL" $(SIGNOFF_OUT)/own.txt
 
 # A level's run fails the target on exit status 1 (SIGNOFF FAIL) or 2, and
@@ -189,7 +192,7 @@ signoff: signoff-fbc_channel signoff-fbc_top signoff-own
 	done
 	@cat $(SIGNOFF_OUT)/own.txt
 
-ci: test-model mutants fifo
+ci: test-model mutants fifo test-pending-gate
 	$(FLOW) DESIGN=fbc_channel flow-ci
 	$(MAKE) early check-floorplan check-scan
 

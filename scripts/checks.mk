@@ -234,3 +234,75 @@ test-check-hold-buffers: $(CHECK_PARTITION_ODB) $(CHECK_SDC_FILES) scripts/hold_
 	  echo "check_hold_buffers passed a database half a point over the budget"; exit 1; fi
 	@grep -E "^FAIL  hold buffers $(CHECK_PARTITION):" $(CHECK_TEST_DIR)/hold/report.txt
 	@echo "check_hold_buffers rejected the database"
+
+# PENDING GATE
+# The negative test judges a clock-tree and a flat-timing log that the rows
+# below cover, then damaged copies of the logs and rows, each of which must
+# fail. The committed rows must parse as well.
+define PENDING_GATE_CLOCK_TREE
+python3 scripts/check_clock_tree.py --report build/checks/clock_tree.txt build/checks/flat/func_slow
+FAIL  skew clk_core: 146.2 ps over 3290 registers and latches in 5 levels, limit 100 ps; derated 179.0 ps
+FAIL  drain budget clk_core: derated 306.9 ps, limit 300 ps; nominal 292.2 ps at u_drain/drn_valid_reg/CLK
+
+MISS clock_tree clk_core_skew 146.2 ps <=100
+MISS clock_tree drain_insertion 306.9 ps <=300
+
+clock tree: FAIL (2 failing items)
+DONE clock_tree
+make: *** [scripts/checks.mk:150: check-clock-tree] Error 1
+endef
+
+define PENDING_GATE_FLAT_TIMING
+FAIL  hold func/fast clk_core: WNS -0.7 ps, TNS -2.4 ps, 4 failing endpoints
+MISS flat_timing hold_func_fast_clk_core -0.7 ps >=0
+
+flat timing: FAIL (1 failing items)
+DONE flat_timing
+endef
+
+define PENDING_GATE_ROWS
+fbc_top:ir  the drop of the top's own share
+top_aspect  the top's aspect against the specification's
+clock_tree clk_core_skew 146.2 ps  skew across the hierarchy
+clock_tree drain_insertion 306.9 ps  the drain output registers' late clock
+flat_timing hold_func_fast_clk_core -0.7 ps  hold at the partitions' outputs
+hold_buffers share_fbc_top 9.25 %  the top's hold fixes
+endef
+export PENDING_GATE_CLOCK_TREE PENDING_GATE_FLAT_TIMING PENDING_GATE_ROWS
+
+PENDING_GATE_TEST := $(CHECK_TEST_DIR)/pending_gate
+
+# $(call gate_case,case,check,status,log,log edit,rows edit,verdict,reason)
+gate_case = sed -e '$(5)' $(PENDING_GATE_TEST)/$(4).log > $(PENDING_GATE_TEST)/$(1).log \
+  && sed -e '$(6)' $(PENDING_GATE_TEST)/pending > $(PENDING_GATE_TEST)/$(1).pending \
+  && { $(PYTHON) scripts/pending_gate.py judge --check $(2) --status $(3) --pending $(PENDING_GATE_TEST)/$(1).pending \
+         $(PENDING_GATE_TEST)/$(1).log > $(PENDING_GATE_TEST)/$(1).txt; \
+       grep -q "^$(7)  $(2)" $(PENDING_GATE_TEST)/$(1).txt && grep -qE -e "$(8)" $(PENDING_GATE_TEST)/$(1).txt \
+       && sed 's/^/$(1): /' $(PENDING_GATE_TEST)/$(1).txt \
+       || { echo "pending gate: case $(1) not judged $(7) on $(8)"; cat $(PENDING_GATE_TEST)/$(1).txt; exit 1; }; }
+
+.PHONY: test-pending-gate
+test-pending-gate: scripts/pending_gate.py
+	rm -rf $(PENDING_GATE_TEST)
+	mkdir -p $(PENDING_GATE_TEST)
+	@echo "$$PENDING_GATE_CLOCK_TREE" > $(PENDING_GATE_TEST)/clock_tree.log
+	@echo "$$PENDING_GATE_FLAT_TIMING" > $(PENDING_GATE_TEST)/flat_timing.log
+	@echo "$$PENDING_GATE_ROWS" > $(PENDING_GATE_TEST)/pending
+	@$(call gate_case,covered,clock-tree,1,clock_tree,,,OPEN,clk_core_skew 146.2 ps within the pending 146.2 ps)
+	@$(call gate_case,hold_covered,flat-timing,1,flat_timing,s/-0.7 ps >=0/-0.6 ps >=0/,,OPEN,-0.6 ps within the pending -0.7 ps)
+	@$(call gate_case,passed,slvt,0,clock_tree,/^MISS/d;s/DONE clock_tree/DONE slvt/,,PASS,^PASS  slvt$$)
+	@$(call gate_case,worse_skew,clock-tree,1,clock_tree,s/146.2 ps <=100/146.3 ps <=100/,,FAIL,clk_core_skew 146.3 ps is worse than the pending 146.2 ps)
+	@$(call gate_case,worse_hold,flat-timing,1,flat_timing,s/-0.7 ps >=0/-2.7 ps >=0/,,FAIL,-2.7 ps is worse than the pending -0.7 ps)
+	@$(call gate_case,uncovered,clock-tree,1,clock_tree,/^DONE/i MISS clock_tree clk_vec2_skew 80.4 ps <=80,,FAIL,clk_vec2_skew 80.4 ps has no pending row)
+	@$(call gate_case,other_unit,clock-tree,1,clock_tree,s/306.9 ps <=300/306.9 ns <=300/,,FAIL,drain_insertion 306.9 ns is in other units)
+	@$(call gate_case,no_done,clock-tree,1,clock_tree,/^DONE/d,,FAIL,no DONE clock_tree line)
+	@$(call gate_case,crashed,clock-tree,2,clock_tree,/^MISS/d;/^DONE/d,,FAIL,no DONE clock_tree line)
+	@$(call gate_case,no_miss,clock-tree,1,clock_tree,/^MISS/d,,FAIL,failed without a MISS line)
+	@$(call gate_case,bad_miss,clock-tree,1,clock_tree,s/146.2 ps <=100/146.2 ps 100/,,FAIL,MISS line does not parse)
+	@$(call gate_case,bad_row,clock-tree,1,clock_tree,,s/146.2 ps  skew/146.2ps skew/,FAIL,pending row does not parse)
+	@$(call gate_case,old_row,flat-timing,1,flat_timing,,s/^flat_timing .*/flat_timing  hold at FF misses by 0.7 ps/,FAIL,pending row does not parse)
+	@$(call gate_case,two_rows,clock-tree,1,clock_tree,,$$a clock_tree clk_core_skew 150.0 ps  a second row,FAIL,two pending rows)
+	@$(call gate_case,stale_item,clock-tree,1,clock_tree,/drain_insertion/d,,FAIL,pending row clock_tree drain_insertion names no miss)
+	@$(call gate_case,stale_check,clock-tree,0,clock_tree,/^MISS/d,,FAIL,stale pending row clock_tree clk_core_skew)
+	$(PYTHON) scripts/pending_gate.py rows --pending signoff/pending $(OWN_CHECKS)
+	@echo "pending gate rejected every damaged log and row"
