@@ -263,6 +263,13 @@ the sign-off command that judges every level (`signoff help`). Only `SIGNOFF PAS
 | `make clock-breakdown` | the top's clk_core network stage by stage from a stage's database (`BREAKDOWN_STAGE`, routed by default) |
 | `make -j3 signoff` | `signoff` on the partition, then on the top with its bump feed points regenerated from the routed DEF (`make power-sources`), and the own checks (scan shift, four-state, flat timing, clock tree, utilization, SLVT share, hold buffers), each after its negative test; the partition's run goes on while the top is built |
 
+A failing own check passes `make signoff` as OPEN only when every item that it prints as
+`MISS <key> <item> <figure> <unit> <limit>` has a row in `signoff/pending` with the same key and
+item and a figure at least as bad (`clock_tree clk_core_skew 146.2 ps`, then the reason), and its
+log holds `DONE <key>`. Any other failure fails the run, as do an unparsable line and a row that
+names no miss (`scripts/pending_gate.py`, whose negative test `make test-pending-gate` runs in CI).
+Rows whose key holds a colon are left to `signoff`.
+
 `build/` is a scratch folder; every result in it is rebuilt by `make` from the committed files.
 A stage reruns only when the content of its inputs changes.
 
