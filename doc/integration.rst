@@ -323,11 +323,12 @@ For the chip this means the following.
   0 ns counts from the register arrival, so the memory controller must hold ``drn_ready`` for that
   insertion past the edge at our pin. The chip's timing should check this hold with the insertion
   figures below.
-- The drain output is held against the die pin as well. The memory controller's 0.36 ns counts
-  from ``clk_core`` at our pin, so ``drn_data`` and ``drn_valid`` must leave their registers
-  within 800 − 360 − 24 = 416 ps of that edge. The specification gives 116 ps to clock to output
-  and the port buffer, which leaves 300 ps of insertion at the drain output registers
-  (Siracusa-FBC Specification, section Clock trees). The SDC alone does not show this part.
+- The drain outputs count from the die pin instead. The memory controller's 0.36 ns counts from
+  ``clk_core`` at our pin, so ``drn_data`` and ``drn_valid`` must reach the pin within
+  800 − 360 − 24 = 416 ps of that edge, and the SDCs constrain them against that edge, with a
+  0 ns minimum from it. The specification gives 116 ps to clock to output and the port buffer,
+  which leaves 300 ps of insertion at the drain output registers (Siracusa-FBC Specification,
+  section Clock trees).
 - ``reg_*`` has 5.0 ns in and out on a 10 ns clock, and its insertion matters little.
 
 .. list-table:: Clock insertion (nominal arrivals at the slow corner)
@@ -715,9 +716,10 @@ following.
   32 ns bound end to end at the drain port only.
 - Arming assumes that the tester sends no pattern start between the ``CONTROL`` write and its
   acknowledge (Siracusa-FBC Interface, section Concurrent requests).
-- Every port budget but ``fvN_*`` counts from the mean ``clk_core`` or ``clk_ctl`` arrival at the
-  top's registers, as the sign-off timing does, with minimum input and output delays of 0 ns.
-  The drain outputs are held in addition against the clock edge at the die pin. ``drn_ready``
+- Every port budget but ``fvN_*``, ``drn_data`` and ``drn_valid`` counts from the mean
+  ``clk_core`` or ``clk_ctl`` arrival at the top's registers, as the sign-off timing does, with
+  minimum input and output delays of 0 ns. Those three count from the clock edge at the die pin.
+  ``drn_ready``
   is not: against the die pin its capturing register, clocked about 175 ps after the pin at FF,
   would need the memory controller to hold it that long, so the controller's hold must be
   checked against the mean arrival given in the hand-off SDCs.

@@ -11,7 +11,8 @@ on its north edge, the log-word link into ``clk_core`` and the configuration lin
 
 Word formats, reset lengths and the arm sequence are given in Siracusa-FBC Specification, sections
 Formats, Resets and Arming. Budgets count from the mean clock arrival at the port registers,
-except the top's ``fvN_*`` budgets, which count from the clock edge at the die pin. Their
+except the top's ``fvN_*``, ``drn_data`` and ``drn_valid`` budgets, which count from the clock
+edge at the die pin. Their
 derivation is in Siracusa-FBC Specification, section Port budgets. Minimum delays are 0 ns
 everywhere. External drivers are ``BUFx4f_ASAP7_75t_R`` with a 4 fF load.
 

@@ -1140,10 +1140,11 @@ Port budgets
 
 The top's budgets are the requirements' (Siracusa-FBC requirements, section Interfaces). A
 partition's budgets follow from them, and all of them are listed in Siracusa-FBC Interface,
-sections Top ports and Partition ports. In the constraints every budget counts from the mean clock
-arrival at the port registers, as the sign-off timing does. The drain output is held in addition
-against the die pin through the ``clk_core`` budget (section Clock trees). Minimum input and output
-delays are 0 ns.
+sections Top ports and Partition ports. In the constraints a budget counts from the mean clock
+arrival at its port registers, as the sign-off timing does. The top's ``fvN_*`` inputs and its
+``drn_data`` and ``drn_valid`` outputs count from the clock edge at the die pin instead, and the
+drain outputs are timed that way at sign-off too. Their registers get their insertion from the
+``clk_core`` budget (section Clock trees). Minimum input and output delays are 0 ns.
 
 - ``fv_*``. The top gives 0.40 ns at its pin. Its port buffer in the strip (about 30 ps) and the
   4.05 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
