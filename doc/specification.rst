@@ -676,8 +676,9 @@ three when the release falls inside the recovery window. Every flop of the domai
 at least two edges of its reset, whatever the length of the pulse, and every pipeline is cleared
 at the first of them. The handshakes need no more than that:
 
-- FIFO flush. Each request (``hold_vec``, ``hold_core``, a held reset or ``RESTART``) is set at the
-  first edge of the reset and kept until its round completes, which happens after the release.
+- FIFO flush. Each request (``hold_core``, a held reset or ``RESTART``) is set at the first edge of
+  the reset and kept until its round completes, which happens after the release. After
+  ``rst_vecN_n``, ``hold_vec`` rises only once the park has ended (section FIFO flush handshake).
 - Requests from ``fbc_regs`` after ``rst_ctl_n``. A master's request is cleared at the first
   ``clk_ctl`` edge of the reset, and the next one can rise no earlier than the fifth edge, after
   two edges of reset, the port register and the decode. A slave sees the fall within 4 ns and
@@ -688,11 +689,12 @@ at the first of them. The handshakes need no more than that:
   (Siracusa-FBC Interface, section Concurrent requests).
 
 We keep the minimums below, which the testbench applies and which leave margin on every path
-above. At 16 ns the part of a FIFO round that precedes the release (steps 1 to 3) is also finished
-inside the reset. Counting each synchronizer as three cycles of its own clock (the phase and two
-stages), it takes 1.0 + 2.4 + 0.8 + 3.0 + 1.0 = 8.2 ns after ``rst_vecN_n``, and
-0.8 + 3.0 + 8.2 = 12.0 ns after ``rst_core_n``, which first has to pass ``hold_core`` to the
-vector side.
+above. At 16 ns the part of a FIFO round that a ``rst_core_n`` starts ahead of the release (steps 1
+to 3) is also finished inside the reset. Counting each synchronizer as three cycles of its own
+clock (the phase and two stages), steps 1 to 3 take 1.0 + 2.4 + 0.8 + 3.0 + 1.0 = 8.2 ns on the
+vector side, and 0.8 + 3.0 + 8.2 = 12.0 ns after ``rst_core_n``, which first has to pass
+``hold_core`` to the vector side. A round after ``rst_vecN_n`` starts after the release and the
+park.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
