@@ -336,8 +336,9 @@ Review of the clock window and shift balance
        tester's inputs meet port registers at the common ``scan_clk`` arrival of about 500 ps.
      - serious
      - Siracusa-FBC Integration Notes, section Clock arrival for port budgets, already require
-       each source to hold its inputs for the port registers' insertion past the edge at our
-       pin, give the insertion figures, and leave the check to the chip's timing. The block adds
+       the memory controller to hold ``drn_ready`` for the port registers' insertion past the edge
+       at our pin (the ``fvN_*`` budgets count from that edge, and the top repairs their hold),
+       give the insertion figures, and leave the check to the chip's timing. The block adds
        no hold delay at its inputs, since the requirements give the sources' valid times only.
        Open: the section is to name the shift inputs at their common ``scan_clk`` arrival, and
        its insertion table is to be restated from the release 1.1 build.

@@ -44,7 +44,7 @@ settings from the flow scripts named with them.
        other own checks
      - 60b6fd2 (scripts), 3cb9c1c (sign-off, own checks)
    * - fresh clone
-     - Fresh-clone run of commit dbc01ea: both levels signed off
+     - Fresh-clone run of commit dbc01ea: signoff passes both levels
      - ``make -j2 signoff NUM_THREADS=8`` in a clean checkout, then ``signoff run --record`` and
        ``signoff run --release`` at both levels
      - dbc01ea (flow and design), 7f82772 (the top's committed hand-off views)
@@ -266,7 +266,7 @@ its domain. Every domain has a static clock mux in front of it (``select`` = ``t
      - Enters
    * - ``clk_vecN``
      - south, x = 35.100 + 67.824 N
-     - 1.000 ns
+     - 1.000 ns or longer
      - partition N at its ``clk_vec`` pin, mux ``u_clkrst/u_vec_clock_mux``
    * - ``clk_core``
      - north, northeast corner

@@ -1,5 +1,5 @@
-Fresh-clone run of commit dbc01ea: both levels signed off
-==========================================================
+Fresh-clone run of commit dbc01ea: signoff passes both levels
+=============================================================
 
 A clone of main with an empty build folder and the locked limits beside it. The clone was
 taken at commit 7e37e8b, and ``make signoff-fbc_channel NUM_THREADS=8`` built the partition
