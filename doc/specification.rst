@@ -16,7 +16,7 @@ pattern directory, the drain and the register block.
      - Enters at
      - Domain
    * - ``clk_vec0`` to ``clk_vec3`` (``clk_vec`` in the partition)
-     - 1.000 ns
+     - 1.000 ns or longer
      - south pin under each partition
      - capture, window store, encoder, packer, counters, FIFO write side, channel registers
    * - ``clk_core``
@@ -35,6 +35,10 @@ pattern directory, the drain and the register block.
 The clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30 ps,
 24 ps, 300 ps and 120 ps) and hold uncertainty is 10 ps, in both modes. Derates are 5% early and
 late on cells and nets, and 10% on the SRAMs, which have a typical view only.
+
+Function holds while ``clk_core``'s period is at most 1.13 ns, the limit that the park of the FIFO
+flush handshake sets (section FIFO flush handshake). Rates and latencies are given at 1.000 ns for
+``clk_vec`` and 0.800 ns for ``clk_core``.
 
 Data flow
 =========
@@ -136,19 +140,24 @@ point the decoder loses the vector positions of later windows in the pattern.
 Packing and flush
 -----------------
 
-The packer keeps a residue of r bits, a multiple of 4. A fragment of f bits is appended at bit r.
-When r + f reaches 60 the packer writes the low 60 bits as a data word (kind 0) and keeps the
-rest. It accepts a fragment when r is below 60, or when r is below 120 and the low 60 bits leave
-as a word in the same cycle, and only while fewer than four of its words are on their way to the
-FIFO (word register, fail count stage and a 4-entry output queue). The output queue can therefore
-always take a word, and the packer keeps one word per cycle without a ready from the FIFO.
+The packer keeps a residue of r bits, a multiple of 4, in three 60-bit slots. A fragment of f
+bits is appended at bit r. When the residue holds no whole slot and r + f reaches 60, the packer
+writes the low 60 bits as a data word (kind 0) in the same cycle and keeps the rest. Otherwise a
+whole slot leaves as a word in each cycle in which the output is free. The packer accepts a
+fragment when r + f is at most 180, less 60 when a slot leaves in the same cycle, and only while
+fewer than four of its words are on their way to the FIFO (word register, fail count stage and a
+4-entry output queue). The output queue can therefore always take a word, and the packer keeps one
+word per cycle without a ready from the FIFO.
 
 A partial word is flushed as kind 1: the residue bits, a single 1 at bit r, then zeros. The
 decoder recovers the stream bits by dropping the highest set bit and everything above it. With
 r > 0 the packer writes the flush in the third consecutive cycle in which it accepts no fragment.
-A pattern's end arrives with its last fragment, and the packer then writes the flush (if r > 0)
-and the end markers before any word of the next pattern. It already appends the next pattern's
-fragments to the emptied residue meanwhile, so the residue can briefly hold more than 60 bits.
+
+A pattern's end arrives with its last fragment. The packer pads the pattern's tail to a whole slot,
+and the tail leaves as data words, the last of them as a flush if the tail does not end on a word
+boundary. The end markers follow, before any word of the next pattern. The next pattern's fragments
+are appended in the slots above the tail meanwhile, so a pattern end costs the encoder no cycle. A
+further end waits until the previous end's tail has left and at most its last marker is owed.
 
 Words on the link
 -----------------
@@ -219,7 +228,8 @@ Log words
    * - Bits
      - Field
    * - [10:0]
-     - start address of the pattern's first word
+     - start address of the pattern's first word; for a pattern without words, the address that its
+       first word would have taken
    * - [23:11]
      - word count, the cap tag included
    * - [27:24]
@@ -283,8 +293,9 @@ bit 59 = 0) sets ``ended[i]``, ORs its bit 0 into ``overflow[i]`` and its bit 1 
 order-lost flag, and uses a grant slot. End markers of disabled channels are used in the same way.
 
 When ``ended`` = 4'hF the pattern closes. The merge writes one cap tag if any word was suppressed,
-then the directory entry, increments the pattern number and applies the cap and the enables
-written since the last close. While the merge is not armed, cap and enable writes apply at once.
+then the directory entry and increments the pattern number. Cap and enable writes are applied at
+the next pattern close, or as soon as the merge is not armed (DISARMED or ARMING), also after a
+disarm that closes nothing.
 The close waits while any of these holds:
 
 - the fill page holds 256 entries, whatever the drain page holds,
@@ -471,14 +482,19 @@ Measured figures
      - Definition
      - Target
    * - ``sparse_vector_rate``
-     - vectors logged per vector cycle on the slowest channel, sustained sparse workload on four
-       channels, no drops
+     - vectors logged per vector cycle on the slowest channel, no drops, with back-to-back patterns
+       of 140 to 260 vectors on all four channels and about 12% of vectors failing on one or two
+       pins
      - 1.0
    * - ``dense_word_rate``
      - log words written per ``clk_core`` cycle over about 512 cycles starting 64 cycles after the
        first write of a dense pattern on four channels, the log memory empty at the pattern's
        start, cap at 4,095, ``drn_ready`` held high
      - 2.0
+
+``sparse_vector_rate`` stays at 1.0 for back-to-back patterns of four vectors or more on all four
+channels, with up to 30% of vectors failing on one or two pins. One-vector patterns back to back
+cannot be sustained.
 
 The testbench takes ``dense_word_rate`` at the ports. It writes ``SNAPSHOT`` near cycle 64 and
 again about 512 cycles later, reads ``PERF_WORDS`` and ``PERF_CYCLES`` after each, and divides the
@@ -586,9 +602,12 @@ reset and on every ``RESTART``. Three flags cross between the sides, each throug
 ``fbc_sync``: ``hold_vec`` from the vector side, and ``hold_core`` and ``ack_core`` from the core
 side. A round started by ``rst_vecN_n`` or by ``RESTART`` runs in six steps:
 
-1. The vector side sets ``hold_vec`` at the first ``clk_vec`` edge after its reset, or at the end
-   of the ``RESTART`` pulse, and stops writing. ``STATUS`` bit 2 falls at the first edge of the
-   reset or with ``hold_vec``.
+1. The vector side sets ``hold_vec`` at the end of the ``RESTART`` pulse and stops writing. After
+   ``rst_vecN_n`` it raises ``hold_vec`` only once the park has ended (seven ``clk_vec`` edges
+   after the release) and ``ack_core`` reads low. Until the core side sees ``hold_vec``, it goes on
+   sending the words written before the reset, and these reach the merge ahead of the restart
+   marker as words of the cut pattern. ``STATUS`` bit 2 falls at the first edge of the reset or
+   with ``hold_vec``.
 2. The core side sees ``hold_vec``, stops reading, clears its read pointer (binary and Gray) and
    sets ``ack_core``.
 3. The vector side sees ``ack_core`` and clears its write pointer.
@@ -614,8 +633,7 @@ Every request is a level that stays until a round has served it. A reset, ``REST
 a new round only after ``ack_core`` has fallen, so an acknowledge left from the last round cannot
 release the new one. A vector reset parks the vector side in that waiting state with the request
 held, whatever its state, so that four-state simulation leaves no flag unknown. The park lasts seven
-``clk_vec`` edges beyond the reset, longer than the round trip of an acknowledge (two core edges of
-synchronizer, the ``ack_core`` flop and two vector edges, with a late capture on each side). A
+``clk_vec`` edges beyond the reset, longer than the round trip of an acknowledge (below). A
 reset can cut a hold short, and the waiting branch must see an acknowledge raised for that hold
 before it raises a new one. While parked or waiting so, the vector side clears its write pointer on
 a high ``ack_core``. The core side holds then, because its acknowledge falls only once it reads the
@@ -626,11 +644,28 @@ that cleared the write pointer could otherwise show the read side an empty FIFO 
 hold arrived, and with other timing the read side could deliver stale entries. FIFO storage has no
 reset. The credit counter is reset to 4 by ``rst_core_n`` only.
 
+The park sets the limit on ``clk_core``'s period. The hold falls at the first edge of the reset,
+and after two edges of reset and seven of park the waiting branch first acts at the ninth edge
+after that one, on the synchronized ``ack_core`` taken at the eighth, 8.0 ns after the cut at a
+``clk_vec`` period of 1.000 ns. We take the round trip of the acknowledge with a late capture on
+each side and the crossing's path bound of 0.8 ns, for a ``clk_core`` period T:
+
+- core side, 0.8 ns + 3T. The fall of ``hold_vec`` reaches the first synchronizer stage, the next
+  core edge still takes the old high value, and the second stage and the ``ack_core`` flop take
+  one edge each.
+- vector side, 0.8 + 3.0 ns. The rise of ``ack_core`` reaches the first stage, the next vector
+  edge misses it, the edge after takes it, and the second stage follows one edge later.
+
+The acknowledge is back in time while 1.6 + 3T + 3.0 ≤ 8.0 ns, that is for T up to 1.13 ns. At
+0.800 ns the round trip takes 7.0 ns. A longer ``clk_vec`` period adds more to the park than to the
+round trip.
+
 After a vector reset of the minimum length the core side reads the restart marker about 22.5 ns
 after the release (20.6 to 24.9 ns), after a core reset about 16.7 ns and after ``RESTART`` about
 14.4 ns. In the randomized simulation of ``fbc_ch_fifo`` (resets and ``RESTART`` pulses in bursts
 at random phases of the handshake, synchronizers with a late capture or a third stage) the marker
-was read at most 27.7 ns after the last release, and the FIFO ran again within 24.1 ns.
+was read at most 27.7 ns after the last release, and the FIFO ran again within 24.1 ns. These are
+observations, not bounds, and software waits for ``STATUS`` bit 2.
 
 Minimum reset lengths
 ---------------------
@@ -641,8 +676,9 @@ three when the release falls inside the recovery window. Every flop of the domai
 at least two edges of its reset, whatever the length of the pulse, and every pipeline is cleared
 at the first of them. The handshakes need no more than that:
 
-- FIFO flush. Each request (``hold_vec``, ``hold_core``, a held reset or ``RESTART``) is set at the
-  first edge of the reset and kept until its round completes, which happens after the release.
+- FIFO flush. Each request (``hold_core``, a held reset or ``RESTART``) is set at the first edge of
+  the reset and kept until its round completes, which happens after the release. After
+  ``rst_vecN_n``, ``hold_vec`` rises only once the park has ended (section FIFO flush handshake).
 - Requests from ``fbc_regs`` after ``rst_ctl_n``. A master's request is cleared at the first
   ``clk_ctl`` edge of the reset, and the next one can rise no earlier than the fifth edge, after
   two edges of reset, the port register and the decode. A slave sees the fall within 4 ns and
@@ -653,11 +689,12 @@ at the first of them. The handshakes need no more than that:
   (Siracusa-FBC Interface, section Concurrent requests).
 
 We keep the minimums below, which the testbench applies and which leave margin on every path
-above. At 16 ns the part of a FIFO round that precedes the release (steps 1 to 3) is also finished
-inside the reset. Counting each synchronizer as three cycles of its own clock (the phase and two
-stages), it takes 1.0 + 2.4 + 0.8 + 3.0 + 1.0 = 8.2 ns after ``rst_vecN_n``, and
-0.8 + 3.0 + 8.2 = 12.0 ns after ``rst_core_n``, which first has to pass ``hold_core`` to the
-vector side.
+above. At 16 ns the part of a FIFO round that a ``rst_core_n`` starts ahead of the release (steps 1
+to 3) is also finished inside the reset. Counting each synchronizer as three cycles of its own
+clock (the phase and two stages), steps 1 to 3 take 1.0 + 2.4 + 0.8 + 3.0 + 1.0 = 8.2 ns on the
+vector side, and 0.8 + 3.0 + 8.2 = 12.0 ns after ``rst_core_n``, which first has to pass
+``hold_core`` to the vector side. A round after ``rst_vecN_n`` starts after the release and the
+park.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -699,8 +736,10 @@ Sizes
 
 The outline follows from the utilization targets. A partition's core is its cell area after the
 scan flop swap over 0.52. The top's own area, which is the die core less the four partition
-footprints, holds the top's cells and the SRAMs at 0.54. The flow works both outlines out again
-from the cell areas of every run. Core widths are multiples of 0.432 um (whole sites and whole M3
+footprints, holds the top's cells and the SRAMs at 0.54. The partition's outline is fixed at the
+one of RTL freeze (61.776 × 123.390 um), so that a change after freeze moves neither the partition
+nor the top's floorplan, and its utilization may then drift inside the floorplan check's band. The
+flow works the top's outline out again from the cell areas of every run. Core widths are multiples of 0.432 um (whole sites and whole M3
 and M5 tracks), core heights are whole rows of 0.270 um, and each die adds 1.08 um around its core.
 
 The top's core height is the column of the south strip, a partition, the band gap and the SRAM
@@ -826,8 +865,8 @@ for the area is only 0.864 um above the partition row. The top therefore starts 
 the partition's cell area stays between about 3,741 and 3,761 um² (−0.46% to +0.06%) and the top's
 own cell area falls by no more than about 100 um². Outside that window the partition row sets the
 width again, or the core grows by a height step, and within 1.5% of the present partition area the
-top starts as low as 52.6%. The partition's aspect must then be worked out again from the new cell
-areas.
+top starts as low as 52.6%. For that reason the partition's outline has been held fixed since RTL
+freeze.
 
 Placement
 ---------
@@ -1103,14 +1142,18 @@ Port budgets
 
 The top's budgets are the requirements' (Siracusa-FBC requirements, section Interfaces). A
 partition's budgets follow from them, and all of them are listed in Siracusa-FBC Interface,
-sections Top ports and Partition ports. In the constraints every budget counts from the mean clock
-arrival at the port registers, as the sign-off timing does. The drain output is held in addition
-against the die pin through the ``clk_core`` budget (section Clock trees). Minimum input and output
-delays are 0 ns.
+sections Top ports and Partition ports. In the constraints a budget counts from the mean clock
+arrival at its port registers, as the sign-off timing does. The top's ``fvN_*`` inputs and its
+``drn_data`` and ``drn_valid`` outputs count from the clock edge at the die pin instead, and the
+drain outputs are timed that way at sign-off too. Their registers get their insertion from the
+``clk_core`` budget (section Clock trees). Minimum input and output delays are 0 ns.
 
 - ``fv_*``. The top gives 0.40 ns at its pin. Its port buffer in the strip (about 30 ps) and the
   4.05 um of wire to the partition pin, with the derate, add under 50 ps, so the partition sees
-  0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register.
+  0.40 + 0.05 = 0.45 ns and has 1.0 − 0.45 − 0.03 = 0.52 ns to its port register. At the top the
+  ``fvN_*`` budgets count from the clock edge at the die pin, because their registers sit in the
+  partitions. The front end holds them to that edge only, and the top's hold repair covers the
+  partitions' insertion.
 - ``lw_word``, ``lw_fails``, ``lw_valid`` and ``lw_credit``. One ``clk_core`` cycle, less the
   24 ps of uncertainty, is 776 ps from flop to flop. The top gets 500 ps because its part holds
   the route of up to 100 um between the channel 0 or 3 pins and the channel buffers, the setup of
