@@ -676,7 +676,9 @@ Channel
        appended above it meanwhile, so the encoder loses no cycle. The next end waits while words
        or markers of the previous end are still owed, except that it may be taken as the last
        marker leaves.
-     - ``workload``: ``phase_sparse`` (patterns back to back); ``review_r3``
+     - ``workload``: ``phase_sparse`` (patterns back to back); ``review_r3``; ``overflow``:
+       ``phase_back_to_back`` and the partition bench's ``back_to_back`` (9 and 10 failing groups
+       on every vector)
    * - the idle flush and a fragment arriving
      - The flush leaves only in a cycle in which no fragment is offered. A fragment in the third
        idle cycle is appended, and the count of idle cycles starts again.
