@@ -1855,27 +1855,27 @@ MACRO fbc_channel
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER LVTP ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER RVTN ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER RVTP ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER SLVTN ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER SLVTP ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER M1 ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER M2 ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER M3 ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER M4 ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
     LAYER M5 ;
-     RECT  0.535 0 61.007 123.39 ;
+     RECT  0.535 0 60.741 123.39 ;
   END
 END fbc_channel
 END LIBRARY
