@@ -208,6 +208,16 @@ ECO_SETUP         := 1
 ECO_SETUP_MARGIN_PS := 20
 ECO_ROUNDS        := 4
 ECO_REROUTE_LATER := changed
+# No clock pin takes a buffer of its own on the top. The pins that the
+# slow-pin rule finds there are the partitions' clock inputs, whose slew
+# follows the H's wires, and a buffer ahead of one delays that partition's
+# whole tree: in the build of commit ffd033c, four rounds buffered
+# u_channel1/clk_core and u_channel2/clk_core again and again, their slews
+# grew from 80 and 127 ps to 250 and 293 ps, the two partitions' registers
+# read their clock 200 to 400 ps late (clk_core skew 547.2 ps) and the hold
+# of u_channel2/lw_credit fell to -167.6 ps. The clock-pin slew is met by
+# the tree and its guides (flow/fbc_top_route_rules.tcl) instead.
+ECO_CLOCK_SLEW_PS := 0
 
 # SCAN CHAINS
 # Chains 0 to 15 run through the partitions, from the top's ports straight
