@@ -304,9 +304,9 @@ reset acts in shift.
 Clock arrival for port budgets
 ------------------------------
 
-Every input and output delay of both levels counts from the arrival of its clock at the
-registers, not from the clock pin. The SDCs take the reference from ``at_mean_arrival``, which
-names the register whose clock arrival lies nearest the mean over all registers of that clock, at
+Every input and output delay of both levels, except the top's ``fvN_*``, ``drn_data`` and
+``drn_valid``, counts from the arrival of its clock at the registers, not from the clock pin. The
+SDCs take the reference from ``at_mean_arrival``, which names the register whose clock arrival lies nearest the mean over all registers of that clock, at
 every corner, and refers the port delays to that register's clock pin. Before the clock tree is
 built the reference is the ideal clock. The registers of one port interface must stay within
 30 ps of their mean arrival, and sign-off checks that spread. The budgets themselves are in Siracusa-FBC Interface, sections Top ports and

@@ -141,10 +141,10 @@ Packing and flush
 -----------------
 
 The packer keeps a residue of r bits, a multiple of 4, in three 60-bit slots. A fragment of f
-bits is appended at bit r. When the residue holds no whole slot and r + f reaches 60, the packer
-writes the low 60 bits as a data word (kind 0) in the same cycle and keeps the rest. Otherwise a
+bits is appended at bit r. When the residue holds no whole slot, no end marker is owed and r + f
+reaches 60, the packer writes the low 60 bits as a data word (kind 0) in the same cycle and keeps the rest. Otherwise a
 whole slot leaves as a word in each cycle in which the output is free. The packer accepts a
-fragment when r + f is at most 180, less 60 when a slot leaves in the same cycle, and only while
+fragment when r + f is at most 180, or at most 240 when a slot leaves in the same cycle, and only while
 fewer than four of its words are on their way to the FIFO (word register, fail count stage and a
 4-entry output queue). The output queue can therefore always take a word, and the packer keeps one
 word per cycle without a ready from the FIFO.
