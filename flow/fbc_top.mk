@@ -202,12 +202,30 @@ ROUTE_PREPARE_TCL      := $(FLOW_DIR)/fbc_top_route_rules.tcl
 # FF. So after the first round only the changed nets are laid again (a third
 # round on run H's wires removed 165 nets' wires, routed clean in 29
 # minutes and met hold), and those rounds repair setup without new nets
-# (flow/eco.tcl). Four rounds run; one with nothing to repair costs a
-# few minutes.
+# (flow/eco.tcl). Two rounds run. In the build of commit 8361fdf the
+# second round left one setup miss and the drain outputs' shift hold
+# (below), and the third stopped in global routing (GRT-0116, one
+# overflow on M3 among the 16 nets that it routed again) with nothing
+# mended.
 ECO_SETUP         := 1
 ECO_SETUP_MARGIN_PS := 20
-ECO_ROUNDS        := 4
+ECO_ROUNDS        := 2
 ECO_REROUTE_LATER := changed
+# The stage ends with the top's own repair (flow/fbc_top_eco_fix.tcl) of
+# what the rounds cannot mend. In the build of commit 8361fdf that was
+# u_logmem's bank 7 read data into u_drain/drn_data[17]_reg (-68.3 ps, of
+# which about 260 ps lay in the 107 um wire from the macro's pin to the
+# read mux), and the shift hold of the drain outputs at FF (-13.8 ps on 58
+# ports), which count from the mean scan_clk arrival while their registers
+# take the early clock that the func budget at the pin needs, so that their
+# func setup (34 to 81 ps) was under the rounds' 30 ps margin. A span of
+# more than ECO_FIX_SPAN_UM on a failing path gets a repeater at its
+# middle, and hold is repaired down to ECO_FIX_SETUP_MARGIN_PS of setup.
+ECO_FIX_TCL             := $(FLOW_DIR)/fbc_top_eco_fix.tcl
+ECO_FIX_VARS            := ECO_FIX_SPAN_UM ECO_FIX_REPEATER ECO_FIX_SETUP_MARGIN_PS
+ECO_FIX_SPAN_UM         := 60
+ECO_FIX_REPEATER        := BUFx12f_ASAP7_75t_SL
+ECO_FIX_SETUP_MARGIN_PS := 5
 # No clock pin takes a buffer of its own on the top. The pins that the
 # slow-pin rule finds there are the partitions' clock inputs, whose slew
 # follows the H's wires, and a buffer ahead of one delays that partition's
