@@ -944,8 +944,9 @@ the pitch (20 um), and the bump feeds its net at every crossing of the net's M9 
 under the pad, two to four for each bump. A single feed point at the crossing nearest the bump's
 centre reads the drop of a pad far smaller than the pitch allows. On run E's layout one point a
 bump read 3.01% on VDD and 2.30% on VSS, the 20 um pad 1.95% and 1.66%, and a 16 um pad 1.95%
-and 2.01%. M8 and M9 have 2 um straps at a 10 um pitch for each net: with 1.6 um at 20 um the
-bump-fed drop was 3.97%, nearly all of it spreading from the bumps through M9 and M8 in the band.
+and 2.01%. M8 and M9 have 2 um straps at a 7.2 um pitch for each net: with 1.6 um at 20 um the
+bump-fed drop was 3.97%, nearly all of it spreading from the bumps through M9 and M8 in the band,
+and at a 10 um pitch the north-east SRAM, farthest from the VDD bumps, still read 2.14% on VDD.
 
 The static drop of the two levels adds up, so we share the 3% out by level. The top carries the
 SRAM current and the current of all four partitions from the bumps down to their pins, while a

@@ -22,10 +22,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 4.0
 # With the bumps as the only feed, 1.6 um straps at a 20 um pitch dropped
 # 4% in the SRAM band, nearly all of it spreading from the bumps through M9
-# and M8. M8 is held to 2 um by the kit, and both layers now have 2 um straps
-# at a 10 um pitch, two and a half times the conductance.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.0 -offset 4.0
+# and M8. M8 is held to 2 um by the kit. At a 10 um pitch 2 um straps still
+# dropped 2.14% of VDD at the north-east SRAM, the corner farthest from the
+# VDD bumps (build of 6ce1d78); at a 7.2 um pitch each layer has 39% more
+# copper, and a 1.6 um gap stays between one net's pair and the next.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
