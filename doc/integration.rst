@@ -10,9 +10,9 @@ only its supply grid, and its M9 straps are its supply pins. What is seen at the
 registers is specified in Siracusa-FBC Interface, and the plan behind the floorplan, clocks and
 grid in Siracusa-FBC Specification.
 
-These notes are written while the top is being rebuilt on the signed-off partition and its
-clock structure is being redesigned. Where a figure depends on the top's clock tree it is listed
-as pending.
+The figures below are those of the last finished layout, the first build of release 1.1, unless
+a run is named with them. Its top failed sign-off on the static drop alone, and the grid that
+mends it has not been laid out to the end (section Known limits).
 
 Runs cited
 ==========
@@ -52,12 +52,19 @@ settings from the flow scripts named with them.
      - Clean rebuild of release 1.0 on another machine
      - ``make -j2 signoff NUM_THREADS=8`` in a clean checkout
      - 4a4494c (the design and flow of dbc01ea)
+   * - release 1.1
+     - Release 1.1: builds with the three-slot packer
+     - ``make channel-handoff`` and ``make -j2 signoff NUM_THREADS=12`` in a clean checkout, the
+       top's later stages by ``make handoff``, then ``make -j3 signoff`` and ``signoff run
+       --record``
+     - 3a59d26 and ea3b0e2 (partition), 6ce1d78 (top), 5a43d4d (sign-off)
 
-Release 1.0 is not signed off. It is the design and flow of the fresh clone, in which ``signoff``
-passes both levels and the committed hand-off views of both are those that it rebuilt. The
-project's own checks there miss the ``clk_core`` skew and flat hold (section Known limits) and the
-top's hold-buffer share (9.25% against 8%). The clean rebuild ended ``SIGNOFF FAIL fbc_top``
-(``rebuilt``, ``record``).
+Neither release is signed off by the project's own checks. In release 1.0 ``signoff`` passes
+both levels, and the own checks miss the ``clk_core`` skew, flat hold and the top's hold-buffer
+share (9.25% against 8%). In release 1.1 ``signoff`` passes the partition and fails the top on
+its static drop (2.14% of VDD against 2%), and the own checks miss the ``clk_core`` and
+``clk_vec`` skews, flat hold and the top's hold-buffer share (9.69%), each given in section Known
+limits.
 
 Deliverables
 ============
@@ -512,7 +519,8 @@ The partition's supply pins are eleven M5 straps of each net, VSS at x = 3.696 +
      - spread
    * - M8, M9
      - strap pairs
-     - 2.0, 1.6, 10.0 (1.6, 1.6, 20.0 up to the second pass)
+     - 2.0, 1.6, 7.2 (2.0, 1.6, 10.0 in release 1.1's first build; 1.6, 1.6, 20.0 up to the
+       second pass)
      - carry the bump current, M9 straps are the supply pins
 
 - Up to the second pass the top's supply pins were fourteen M9 straps of each net over the die's
@@ -551,18 +559,18 @@ SRAMs count 62.1 mW, where the requirements assume 27 mW for them in all.
      - Run
    * - ``fbc_channel``
      - 1.0% (6.3 mV)
-     - 0.104%, 0.122%
-     - 2.745 mW
-     - third pass
+     - 0.092% (VDD)
+     - 2.74 mW
+     - release 1.1, sign-off
    * - ``fbc_top``, with its partitions
      - 2.0% (12.6 mV)
-     - 1.97%, 1.66% fed under 20 um bump pads (run H: 1.96%, 1.72%; run E: 1.95%, 1.66%, and
-       3.01%, 2.30% with one point a bump)
-     - 79.7 mW
-     - fresh clone, sign-off
+     - 2.14%, 1.96% fed under 20 um bump pads, M8 and M9 at a 10 um pitch (fresh clone of
+       release 1.0: 1.97%, 1.66%; run E: 1.95%, 1.66%, and 3.01%, 2.30% with one point a bump)
+     - 79.47 mW
+     - release 1.1, sign-off
    * - both
      - 3.0% (18.9 mV)
-     - about 2.07% on VDD and 1.78% on VSS, adding figures of two runs
+     - about 2.23% on VDD, adding the two levels' figures
      -
      -
 
@@ -698,16 +706,20 @@ Known limits
 The open items stand in ``signoff/pending`` with their figures. For integration they mean the
 following.
 
-- ``clk_core`` reaches every sink within 401.1 ps but spreads 146.2 ps across the hierarchy
-  against 100 ps (fresh clone, nominal at SS): the drain output registers, held early by the
-  drain port's budget, stand at 254.9 ps.
-- Flat timing in the fresh clone meets setup in both modes at every corner and misses hold at FF
-  in ``func`` by 0.7 ps on 4 endpoints where the partition's ``lw_word`` outputs meet
-  ``u_chbuf0``: the partition's timing view, written without the constraints' 5% derates, reads
-  the hold at its pins better than its netlist does (run H: 2.9 ps on 54 endpoints). Integration
-  that times the top against the partition's Liberty views inherits that optimism.
-- The top's setup margin at SS is 0.3 ps (``u_merge/wr_a_valid_reg`` into
-  ``u_logwrite/bank_wdata[451]_reg``) and its clock-pin slew 59.7 ps against 60 ps at TT.
+- The top's static drop was 2.14% of VDD against its 2% share in release 1.1's first build, at
+  the north-east SRAM, farthest from the VDD bumps. The grid now has its M8 and M9 straps at a
+  7.2 um pitch; no drop analysis has run on it yet.
+- ``clk_core`` reaches every sink within 315.1 ps but spreads 101.7 ps across the hierarchy
+  against 100 ps (release 1.1, nominal at SS): the drain output registers, held early by the
+  drain port's budget at the die pin, stand at 213.5 ps.
+- ``clk_vec`` spreads 87.1 ps against 80 ps over each partition's registers (release 1.1), from
+  the partition's own tree.
+- Flat timing in release 1.1 meets setup in both modes at every corner and misses hold at FF in
+  ``func`` by up to 2.2 ps at the ``fvN_fail`` inputs into ``u_capture``, which the partition's
+  ``clk_vec`` tree reaches early; the top's own timing against the partition's Liberty view reads
+  +5.0 ps there, so integration that times the top against those views inherits that optimism.
+- The top's setup margin at SS is 5.0 ps, at the drain output ``drn_data[10]`` against the pin
+  (release 1.1), and its clock-pin slew 49.2 ps against 60 ps at TT.
 - The top is 1.57:1, not about 2:1 (Siracusa-FBC Specification, section Floorplan).
 - The SRAMs are the kit's stand-ins, with a typical view only and empty layout.
 - The drop figures rest on the plan's bump grid with pads of half the pitch. A smaller pad reads

@@ -401,6 +401,43 @@ slack: setup at SS and hold at FF, the worst of both modes.
      - top groups 301.4 to 329.6 ps, drain 270.8 to 272.7 ps, skew 91.7 ps with the partitions
      - `top_clock_window.rst`_
 
+   * - Release 1.1 build in a clone, partition from synthesis at commit 3a59d26, ``make -j3 signoff``
+     - ``fbc_channel``
+     - sign-off: ``SIGNOFF PASS fbc_channel``, 29 passed
+     - +29.0 (SS)
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 markers judged
+     - 4,294.6 um2 cells, 59.97%; hold buffers 4.84%; 126,713 um of wire; clk_vec skew 87.9 ps
+       routed
+     - `release_1_1.rst`_
+
+   * - Release 1.1 top: routed at 8361fdf (clock-net guides), ECO at 6ce1d78 (two rounds and the
+       scripted repair), ``make -j3 signoff`` at 5a43d4d
+     - ``fbc_top``
+     - sign-off: ``SIGNOFF FAIL fbc_top``, 29 passed; ``ir`` (VDD 2.14% against 2%) and
+       ``record`` failed
+     - +5.0 (SS func)
+     - 0
+     - +5.0 (FF func)
+     - 0
+     - 0 markers judged
+     - 3,043.2 um2 cells; hold buffers 9.69%; 299,840 um of wire; clk_core skew 101.7 ps
+     - `release_1_1.rst`_
+
+   * - Release 1.1 clean build of 535749b in a clone, ``make handoff NUM_THREADS=12`` (not
+       finished; flow's own timing)
+     - ``fbc_channel``
+     - detailed route; ECO round 1 running
+     - +29.1 (SS)
+     - 0
+     - -0.3 (FF, one ``scan_clk`` endpoint)
+     - 0
+     - 0 router violations
+     -
+     - `release_1_1.rst`_
+
 .. _second_pass.rst: second_pass.rst
 .. _third_pass.rst: third_pass.rst
 .. _eco_stage.rst: eco_stage.rst
@@ -423,3 +460,4 @@ slack: setup at SS and hold at FF, the worst of both modes.
 .. _partition_clock_tree.rst: partition_clock_tree.rst
 .. _determinism.rst: determinism.rst
 .. _top_clock_window.rst: top_clock_window.rst
+.. _release_1_1.rst: release_1_1.rst
