@@ -429,12 +429,13 @@ slack: setup at SS and hold at FF, the worst of both modes.
    * - Release 1.1 clean build of 535749b in a clone, ``make handoff NUM_THREADS=12`` (not
        finished; flow's own timing)
      - ``fbc_channel``
-     - detailed route; ECO round 1 running
-     - +29.1 (SS)
+     - sign-off: ``SIGNOFF PASS fbc_channel``, 27 passed; views equal to the first build's;
+       the top stopped in its second ECO round
+     - +29.0 (SS)
      - 0
-     - -0.3 (FF, one ``scan_clk`` endpoint)
+     - +1.9 (FF)
      - 0
-     - 0 router violations
+     - 0 markers judged
      -
      - `release_1_1.rst`_
 

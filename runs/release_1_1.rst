@@ -344,9 +344,16 @@ machine, to be followed by ``make -j3 signoff`` with ``--record``.
      - 0 violations; setup +29.1 ps, hold -0.3 ps (one ``scan_clk`` endpoint), as in the first
        build
    * - ECO round 1 (every wire laid again)
-     - running
+     - 6,426 s
      - 2,803 s
-     -
+     - setup +29.0 ps, hold +1.9 ps, as in the first build
 
-Every stage takes about twice as long as on the first build's machine, with the same timing.
-No stage of the top has run yet.
+Every stage takes about twice as long as on the first build's machine. The partition's hand-off
+views, and the checksums of its GDS, netlist and parasitics, equal the ones committed from the
+first build. ``signoff run signoff/fbc_channel.toml -j 3 --record`` on this build gave
+``SIGNOFF PASS fbc_channel: 27 passed`` (``record`` wrote the same 15 figures that
+``runs/signoff.csv`` holds; setup +29.0 ps, hold +1.9 ps, 126,710 um of wire, 2.74 mW).
+
+The top's stages so far: clock tree 734 s (setup +30.1 ps, as in the first build), global route
+1,538 s, detailed route 1,948 s, ECO round 1 5,390 s; the second ECO round was running when the
+build was stopped. The top has no sign-off, hand-off views or record on this build.

@@ -104,10 +104,12 @@ Open:
   its machine; no report of it is in the repository.
 - `runs/signoff.csv` holds the partition's figures of the build of ea3b0e2 and the top's of
   release 1.0. The record that `signoff --record` wrote on the build of 6ce1d78 did not land.
-- The clean build of commit 535749b: it runs in a clone on twelve threads. The partition's stages
-  through detailed routing gave the flow timing of the first build (setup +29.1 ps, hold
-  -0.3 ps on one `scan_clk` endpoint before the ECO), each in about twice the time; no stage of
-  the top has run (`runs/release_1_1.rst`, section The clean build of 535749b).
+- The clean build of commit 535749b is not finished. Its partition came out bit for bit as the
+  first build's (the same checksums of GDS, netlist and parasitics, and the same hand-off views),
+  and `signoff run signoff/fbc_channel.toml --record` on it gave `SIGNOFF PASS fbc_channel: 27
+  passed` with the figures that `runs/signoff.csv` holds. Its top reached the second ECO round;
+  the top has no sign-off on this build, so the drain port against the pin is not yet shown on
+  main's grid (`runs/release_1_1.rst`, section The clean build of 535749b).
 - clk_core skew across the hierarchy: 101.7 ps against 100 (128.1 ps derated), from the drain
   output registers, which the drain port's budget at the pin holds early, to the top's latest
   registers (`signoff/pending` clock_tree).
